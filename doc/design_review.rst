@@ -1,0 +1,105 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst : architecture review findings and their cover
+   ------------------------------------------------------------------
+
+===========================================
+Grasmere-IDM iterative demapper: review log
+===========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work. Each
+finding below was shown with a failing case, and the plan was changed as
+stated. No requirement was eased. The last column names the bench run
+(tb/README.rst) or the layout run (runs/) that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With two phase buffers, a pass 3 held by llr_ready low for 150 to
+       300 cycles lets the backward recursions of two other groups
+       overwrite its live phase set, and LLRs leave wrong without a flag.
+     - high
+     - One phase set per prior slot, bound and released with the slot.
+     - bench run ``backpressure``: decoder at minimum latency, llr_ready
+       low for 300 cycles after a pass 1, every LLR checked.
+   * - 2
+     - At full rate the engine is busy 98.8% of the time and passes run
+       whole, so a loaded turnaround is about 212 cycles, not 38.
+     - high
+     - The 38-cycle limit is the dependency chain with the engine free
+       (specification section 6); under load a pass waits for its slot.
+     - bench run ``turnaround`` (FIGURE turnaround_cycles) and the
+       loaded figure of run ``workload``.
+   * - 3
+     - A decoder window derived from the planned 33 cycles instead of the
+       38-cycle limit costs 10 cycles a group at 479 cycles, all the
+       slack above 5.27 symbols a cycle.
+     - low
+     - Oldest-ready-first order and a window of 512 - 38 = 474 cycles.
+     - bench run ``workload`` with the last prior at 474 cycles, FIGURE
+       line_symbols_per_kcycle at least 5300.
+   * - 4
+     - Priors of one group tagged as another while that group's pass
+       runs: holding pri_ready low blocks the decoder, which drops
+       llr_ready, so the pass never ends.
+     - medium
+     - pri_ready is never held for a tag. A stream whose tag awaits no
+       priors is accepted, dropped and flagged. A core reset or FLUSH
+       releases a tag whose priors never come.
+     - bench run ``mislabel``: a mislabelled stream during a pass with
+       llr_ready low; run ``flush``.
+   * - 5
+     - scan_en through two boundary registers that are scan flops follows
+       the shifted data, so slice flops alternate between shift and
+       capture.
+     - medium
+     - scan_en, scan_in and scan_out are never registered. scan_en is a
+       buffer tree, timed in shift and held at 0 in func.
+     - scan shift simulation through all 104 chains of the routed top
+       with the slices' netlists (not yet run: chains are stitched in the
+       layout pass after this one).
+   * - 6
+     - Non-default configuration, then rst_n alone: the core's copy is
+       cleared and nothing resends it, so the next group runs on defaults
+       while APB reads back the written value.
+     - medium
+     - The release of the core reset requests the configuration again,
+       and sym_ready and pri_ready stay low until it arrives.
+     - bench run ``core_reset``: rst_n alone in mid-traffic with
+       non-default configuration, at its minimum length.
+   * - 7
+     - The top's port and crossing registers alone give at least 3,218
+       flops, 402 a chain, against about 290 a chain in a slice, so the
+       chains cannot meet 5%.
+     - medium
+     - A flop budget per level (top = slice / 3), no LLR receive stage at
+       the top, stall buffers in the slices. A spread that cannot be met
+       without adding logic is a listed miss with its figures.
+     - flop counts at first synthesis (runs/), chain lengths from the
+       stitched netlists of both levels (next layout pass).
+   * - 8
+     - Single-point bump feeds one per 50 um at about 1.6 W/mm2 gave
+       2.7% drop against a 2% top share.
+     - medium
+     - The 3% is shared as 2.5% top and 0.5% slice. Bumps are taken one
+       per rail every 40 um and modelled as points spread over each 16 um
+       pad (integration notes).
+     - IR drop on the first placed slice, then sign-off ir at both
+       levels (next layout pass).
+   * - 9
+     - 11,390 um2 of macros and 11,000 um2 of cells fill 190 x 190 um at
+       exactly 62% before scan, hold buffers, taps and the tree.
+     - low
+     - A first outline of 200 x 200 um, set from the area after scan and
+       hold buffers at RTL freeze.
+     - utilization at placement (runs/) and on the routed slice.

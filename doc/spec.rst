@@ -1,0 +1,549 @@
+..
+   ------------------------------------------------------------------
+   spec.rst : Grasmere-IDM block specification
+   ------------------------------------------------------------------
+
+==============================================
+Grasmere-IDM iterative demapper: specification
+==============================================
+
+1 Design
+========
+
+The block is the iterative, phase-noise-aware soft demapper of an 800G
+coherent DSP. Sixteen blocks serve one 118 GBd DP-16QAM carrier, so each
+block must sustain 7.375 GBd, or 5.27 line symbols per cycle at 1.4 GHz.
+It is built on ASAP7 with the approved cell list as four identical slice
+partitions (``idm_slice``, instances ``u_slice0`` to ``u_slice3``) under a
+top level (``idm_top``).
+
+A frame is 1,024 dual-polarization symbols. Frames are taken in groups of
+four, and frame k of a group is processed by slice k. The slices run in
+lockstep on one schedule, so every beat toward or from the decoder carries
+one lane per slice. A group makes three passes through the decoder loop.
+Pass 1 has no priors and is demapped without rotation. Passes 2 and 3 use
+the priors that the decoder returned for the pass before.
+
+During the prior stream of a pass, each slice correlates every 64-symbol
+block of the stored frame with soft symbols formed from the priors. A
+16-state phase trellis runs forward over the 16 blocks as their
+correlations complete, and backward, one block per cycle, once the last
+prior has arrived. The phase of each block is the state with the best sum
+of forward and backward metrics. The next pass reads the frame again,
+rotates each symbol by its block's phase and demaps Gray 16QAM by max-log
+with priors. Each polarization has its own trellis.
+
+The throughput follows from the pass rate, as the table shows.
+
+======================================================  ===========
+Quantity                                                Value
+======================================================  ===========
+Symbols demapped per slice and cycle (SYMBOLS_PER_CYCLE)  4
+Cycles per pass of one frame                            256
+Line symbols per cycle, block (4 slices, 3 passes)      16/3 = 5.33
+Required for 118 GBd over 16 blocks                     5.27
+Clock period                                            714 ps
+======================================================  ===========
+
+SYMBOLS_PER_CYCLE is a parameter of the RTL package with an accepted range
+of 2 to 4. Only the value 4 is built and verified, because the port widths
+of section 3 follow from it.
+
+2 Clocks and modes
+==================
+
+The block has two clocks and two modes, listed in the table below.
+
+=======  ======================  ===========  ==============================
+Clock    Mode func               Mode shift   Drives
+=======  ======================  ===========  ==============================
+clk      714 ps                  10 ns        datapath, slices, scheduler
+pclk     10 ns, asynchronous     10 ns        APB register file only
+=======  ======================  ===========  ==============================
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps in every mode. Hold
+is checked at SS and at FF. On-chip variation is 5% on cells and nets and
+10% on the SRAM macros, whose views are typical only.
+
+Configuration crosses from pclk to clk by a two-phase request and
+acknowledge handshake with the data held stable, and status crosses back
+the same way (section 9.3). No other signal crosses between the clocks.
+
+3 Data formats
+==============
+
+Every symbol is four 8-bit two's complement values. The packings below are
+used at the top's ports and, lane by lane, inside the slices.
+
+=================  =====================================================
+Word               Packing
+=================  =====================================================
+symbol (32 bit)    XI [7:0], XQ [15:8], YI [23:16], YQ [31:24]
+symbol beat        symbol s of the beat at [32s+31:32s], s = 0 to 7
+(256 bit)          in time order; a frame is 128 beats
+prior lane         symbol m at [32m+31:32m], m = 0 to 3; inside it prior
+(128 bit)          j at [4j+3:4j]
+LLR lane           symbol m at [40m+39:40m], m = 0 to 3; inside it LLR j
+(160 bit)          at [5j+4:5j]
+prior beat         lane k (slice k) at pri_data[128k+127:128k]
+LLR beat           lane k (slice k) at llr_data[160k+159:160k]
+=================  =====================================================
+
+Index j numbers the eight bits of a symbol as j = 2d + b, with dimension
+d = 0 (XI), 1 (XQ), 2 (YI), 3 (YQ) and Gray bit b = 0 (sign bit) or 1
+(magnitude bit). Beat w of a pass carries symbols 4w to 4w+3 of each
+lane's frame. Priors are 4-bit two's complement, LLRs 5-bit two's
+complement, and a positive value favours bit value 0.
+
+Each dimension carries one of four levels with this Gray map.
+
+=======  ======  ======
+Level a  Bit b0  Bit b1
+=======  ======  ======
++3       0       0
++1       0       1
+-1       1       1
+-3       1       0
+=======  ======  ======
+
+4 Processing
+============
+
+This section defines the arithmetic bit-exactly. The reference model
+(``model/idm_ref_pkg.sv``) and the RTL follow it. All values are two's
+complement integers. ``>>>`` is an arithmetic shift right, which rounds
+toward minus infinity. sat(x, lo, hi) limits x to the range [lo, hi].
+
+4.1 Soft symbols
+----------------
+
+Each dimension's soft value is formed from its two priors L0 (bit b0) and
+L1 (bit b1) through the table T, which holds 8 tanh(L/4) rounded to the
+nearest integer.
+
+====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+L     -8  -7  -6  -5  -4  -3  -2  -1  0   1   2   3   4   5   6   7
+T[L]  -8  -8  -7  -7  -6  -5  -4  -2  0   2   4   5   6   7   7   8
+====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The soft value is s = (T[L0] * (16 + T[L1])) >>> 4, in the range -12 to
+12, so the levels +-1 and +-3 correspond to +-4 and +-12.
+
+4.2 Correlation
+---------------
+
+For each received symbol r and its soft symbol s, one polarization at a
+time, the product z = r * conj(s) is formed as
+
+* z_re = r_I * s_I + r_Q * s_Q
+* z_im = r_Q * s_I - r_I * s_Q
+
+and accumulated over the 64 symbols of a block. The block correlation
+C[b][p] of block b (0 to 15) and polarization p (0 = X, 1 = Y) keeps the
+accumulated sums shifted right by 3, as two 16-bit values C_re and C_im.
+The shift cannot overflow 16 bits.
+
+4.3 Branch metrics
+------------------
+
+State k (0 to 15) stands for the phase 2 pi k / 16. Its projection is
+
+    proj[k] = C_re * cos64[k] + C_im * sin64[k]
+
+with the constants below (64 cos and 64 sin of the state's phase, rounded
+to the nearest integer).
+
+========  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+k         0   1   2   3   4   5    6    7    8    9    10   11   12   13   14   15
+cos64[k]  64  59  45  24  0   -24  -45  -59  -64  -59  -45  -24  0    24   45   59
+sin64[k]  0   24  45  59  64  59   45   24   0    -24  -45  -59  -64  -59  -45  -24
+========  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The branch metric is a 6-bit penalty, zero for the best state of the
+block:
+
+    pen[k] = min(63, (max_j proj[j] - proj[k]) >> BM_SHIFT)
+
+BM_SHIFT is a configuration field (default 12).
+
+4.4 Trellis
+-----------
+
+Path metrics are 6-bit penalties, so the best path has the smallest
+metric, and state k is joined to states k-1, k and k+1 modulo 16. Both
+recursions use the same normalization N: each of the 16 new values is
+limited to 63, and if all 16 then have bit 5 set, bit 5 is cleared in
+each.
+
+The forward metrics start from zero before block 0:
+
+    fwd[b][k] = N( min(fwd[b-1][k-1], fwd[b-1][k], fwd[b-1][k+1]) + pen[b][k] )
+
+The backward metrics start from zero at block 15:
+
+    bwd[15][k] = 0
+    bwd[b-1][k] = N( min over j in {k-1, k, k+1} of (bwd[b][j] + pen[b][j]) )
+
+for b from 15 down to 1. Each polarization has its own trellis.
+
+4.5 Decision
+------------
+
+The phase of block b and polarization p is the state k with the smallest
+sum fwd[b][k] + bwd[b][k] (7 bits). On a tie the lowest k wins. The
+16 blocks and two polarizations give one phase set of 128 bits.
+
+4.6 Rotation
+------------
+
+Each symbol of block b is rotated by minus its block's phase k, one
+polarization at a time:
+
+* y_I = sat((r_I * cos128[k] + r_Q * sin128[k]) >>> 7, -128, 127)
+* y_Q = sat((r_Q * cos128[k] - r_I * sin128[k]) >>> 7, -128, 127)
+
+with cos128 and sin128 the constants below (128 cos and 128 sin of the
+state's phase, rounded to the nearest integer).
+
+=========  ===  ===  ==  ==  ===  ===  ===  ===  ====  ====  ===  ===  ====  ===  ==  ===
+k          0    1    2   3   4    5    6    7    8     9     10   11   12    13   14  15
+cos128[k]  128  118  91  49  0    -49  -91  -118 -128  -118  -91  -49  0     49   91  118
+sin128[k]  0    49   91  118 128  118  91   49   0     -49   -91  -118 -128  -118 -91 -49
+=========  ===  ===  ==  ==  ===  ===  ===  ===  ====  ====  ===  ===  ====  ===  ==  ===
+
+Pass 1 uses phase 0 for every block, which leaves each symbol unchanged.
+
+4.7 Demapper
+------------
+
+Each dimension is demapped alone. With the rotated value y, the priors L0
+and L1 of its two bits (zero in pass 1), the gain G = PRIOR_GAIN and the
+shift S = LLR_SHIFT, the metric of level a with bits (b0, b1) is
+
+    m(a) = y * a - 16 * a * a + G * (sgn(b0) * L0 + sgn(b1) * L1)
+
+where sgn(0) = +1 and sgn(1) = -1. The a-posteriori values are
+
+    A0 = max(m(+3), m(+1)) - max(m(-1), m(-3))
+    A1 = max(m(+3), m(-3)) - max(m(+1), m(-1))
+
+and the extrinsic LLRs sent to the decoder are
+
+    E0 = sat((A0 - 2 * G * L0) >>> S, -16, 15)
+    E1 = sat((A1 - 2 * G * L1) >>> S, -16, 15)
+
+5 Pass schedule
+===============
+
+5.1 Tags
+--------
+
+A group is known by a 2-bit tag, which is also the index of the symbol
+store that holds its frame in every slice. A tag passes through the states
+below.
+
+=========  ===========================================================
+State      Meaning
+=========  ===========================================================
+free       no group
+loading    frames are being copied from the staging macros to the slices
+waiting    loaded, waiting for pass 1
+running    a pass is being demapped
+awaiting   the pass's last LLR beat has left; priors are awaited
+ready      the prior stream has been taken; waiting for the next pass
+=========  ===========================================================
+
+A tag enters pass 1 only when one of the three prior slots is free. The
+slot is bound to the tag when its pass 1 is commanded and released when
+the last LLR beat of its pass 3 has left the block, or when the tag is
+flushed. The slot selects the tag's prior store and phase set in every
+slice.
+
+5.2 Order
+---------
+
+The engine of each slice demaps one pass at a time, whole. Among the tags
+that may start a pass (waiting with a slot free, or ready), the oldest
+group goes first, where age is the order in which groups started loading.
+With three groups in the loop, a group's next pass starts 512 cycles after
+its pass ends when every pass runs at full rate.
+
+5.3 Priors
+----------
+
+The decoder returns priors for passes 1 and 2 only, as 256 beats with
+pri_sof on the first and the tag of the pass, one stream at a time. A tag
+awaits priors from the cycle after the last LLR beat of its pass 1 or 2
+has left the block until its stream has been taken. A stream whose tag
+does not await priors is accepted, dropped and flagged (PRI_TAG_ERR), so a
+wrong tag can never block the loop. A tag whose priors never come keeps
+its stores until a core reset or the FLUSH command releases it.
+
+The pass that follows a prior stream may start as soon as the last prior
+beat has been taken. The slices hold the start of its demapping until the
+phase of block 0 is decided.
+
+6 Turnaround and latency window
+===============================
+
+The turnaround is the time from the last prior beat of a pass at the top's
+ports to the first LLR beat of the next pass of that tag, with the engine
+free and llr_ready high. The specification's limit is 38 cycles. The
+planned chain is listed below.
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+prior input register and lane split            1
+top-to-slice register                          1
+soft symbol, in parallel with the store read   1
+complex multiply and block accumulation        3
+branch metrics of the last block               2
+backward recursion, blocks 15 to 1             15
+block-0 decision                               2
+rotation (symbol read issued in advance)       2
+demapper                                       3
+slice output register and llr output register  2
+total                                          32
+=============================================  ======
+
+Under load a pass waits for the engine, because passes run whole. The
+decoder must then return the last prior of a pass within 512 - 38 = 474
+cycles of the pass's last LLR beat for the block to keep full rate.
+
+7 Stores
+========
+
+7.1 Binding
+-----------
+
+The memories and their contents are listed below. All are single-port
+macros behind wrappers.
+
+======  =====================  ================  ==========================================
+Level   Instances              Macro             Contents
+======  =====================  ================  ==========================================
+top     u_stage0, u_stage1     fakeram7_256x256  frames 4g, 4g+1 (u_stage0) and 4g+2, 4g+3
+                                                 (u_stage1), 8 symbols a word
+slice   u_sym0 to u_sym3       fakeram_256x128   one frame each, 4 symbols a word; index = tag
+slice   u_pri0 to u_pri2       fakeram_256x128   priors of one frame each; index = slot
+slice   u_fwd                  fakeram7_64x256   word 16 tag + b: forward metrics of block b
+                                                 (2 x 16 x 6 bits, [191:0]) and its
+                                                 correlation (2 x 2 x 16 bits, [255:192])
+======  =====================  ================  ==========================================
+
+Inside the u_fwd word, the metric of state k and polarization p sits at
+[96p+6k+5:96p+6k], and C_re and C_im of polarization p at [192+32p+15:
+192+32p] and [192+32p+31:192+32p+16].
+
+7.2 Access rules
+----------------
+
+In one cycle a slice's stores see at most a demap read, a correlation read
+and a load write, on three different symbol stores, and a demap read and a
+prior write on two different prior stores. The rules of section 5 make the
+stores different: a tag is loaded only while free, correlated only while
+its priors stream in, and demapped only in a pass. The only shared port
+is u_fwd, where a forward write can meet the backward recursion's read
+burst. The write then waits in a one-word buffer. Forward writes come at
+most once every 16 cycles and the burst lasts 16 cycles, so the buffer is
+enough and the backward recursion never waits.
+
+A staging macro is written or read, never both in one cycle. One macro
+fills while the other is read to two slices at 4 symbols a cycle each.
+
+8 Slice
+=======
+
+8.1 Units
+---------
+
+The slice is a datapath with local sequencing. Its units are listed in
+data-flow order.
+
+===============  ====================================================
+Unit             Function
+===============  ====================================================
+idm_load         load-stream input register, symbol-store writes
+idm_stores       four symbol stores, three prior stores, muxes
+idm_soft         prior-stream input register, prior-store writes,
+                 correlation reads, soft symbols
+idm_corr         8 complex multiplies a cycle, block accumulation
+idm_bm           branch metrics of 16 states and 2 polarizations
+idm_trellis_fwd  32 add-compare-select, u_fwd writes via a one-word
+                 buffer
+idm_trellis_bwd  u_fwd read burst, recomputed branch metrics, 32
+                 add-compare-select, one block a cycle
+idm_decide       sums, 16-way minimum, one phase set per slot
+idm_rotate       8 complex rotations a cycle
+idm_demap        16 four-level max-log demappers with priors
+idm_llr_out      stall buffer, replay and output registers
+idm_slice_ctrl   command input and queue, pass engine, per-tag
+                 configuration, status
+===============  ====================================================
+
+Every slice port except the scan ports is registered inside the slice next
+to its pin, and the top registers the other end, so each crossing of a
+level boundary has a whole cycle.
+
+8.2 Pass engine
+---------------
+
+idm_slice_ctrl keeps one running pass and a one-entry command queue.
+sts_ready is high while the queue is empty. A queued command starts when
+the running pass has issued its last read, and, for passes 2 and 3, when
+its slot's phase set is complete or the decision of block 0 is written in
+that cycle. A pass issues one read a cycle of the tag's symbol store and,
+for passes 2 and 3, of the slot's prior store, words 0 to 255 in order. It
+stops issuing while the stall buffer lacks room for the beats in flight.
+
+A pass-1 command also latches the configuration fields for its tag, and
+the tag's three passes and two prior streams use those values. A group
+therefore runs with the configuration that the core held when its pass 1
+was commanded.
+
+8.3 LLR link
+------------
+
+Each LLR beat leaves a slice with a 4-bit sequence number. The top loads
+its llr output register only with the beat whose number it expects, and
+only when that register is empty or being emptied at the port, and
+returns the number it expects next on llr_next, registered. A slice keeps
+every beat from llr_next onward in its 16-entry stall buffer. When the
+beat it presented three cycles earlier has not been taken (llr_next still
+equals that beat's number), it presents beats again from llr_next. A drop
+of llr_ready therefore costs at most four cycles after it rises again,
+and no beat is lost or repeated at the port.
+
+9 Top
+=====
+
+9.1 Symbol input and staging
+----------------------------
+
+A beat with sym_sof starts a frame, and the frame ends with its 128th
+beat. A beat with sym_sof inside a frame drops the partial frame, sets
+SYM_SOF_ERR and starts a new frame in the same position of the group. A
+beat without sym_sof outside a frame is dropped and sets SYM_SOF_ERR.
+Frames 0 and 1 of a group are written to u_stage0 and frames 2 and 3 to
+u_stage1, at word 128 f + beat, where f is the frame's position modulo 2.
+A staging macro accepts frames only while empty or filling. When full, it
+is read to its two slices, one word a cycle alternately for each frame, at
+128 bits a cycle to each slice. The group takes the lowest free tag when
+u_stage0's read starts. sym_ready is low while the macro that the next
+beat needs is not accepting, during a core reset, and until the
+configuration has arrived after one.
+
+9.2 Priors and LLRs
+-------------------
+
+pri_ready is high except during a core reset and until the configuration
+has arrived after one. A beat with pri_sof starts a stream of 256 beats.
+The stream is forwarded to the slices, with the slot bound to its tag, if
+the tag awaits priors, and dropped with PRI_TAG_ERR otherwise. A beat with
+pri_sof inside a stream abandons the open stream and sets PRI_SOF_ERR; the
+abandoned tag still awaits priors. A beat without pri_sof outside a
+stream is dropped and sets PRI_SOF_ERR. pri_tag is read only on the beat
+with pri_sof.
+
+The llr output register holds one beat of all four lanes, with llr_sof,
+llr_tag and llr_pass taken from lane 0. The top compares the valid, start,
+tag, pass and sequence fields of the four lanes on every beat that it
+takes and sets LOCKSTEP_ERR on a difference. It counts the beats of each
+pass at the port, and the 256th marks the pass done.
+
+9.3 Configuration and status transfer
+-------------------------------------
+
+The pclk side holds CFG and a pending FLUSH in a transfer register and
+toggles a request. The clk side synchronizes the request with two flops,
+compares it with its own acknowledge register, and on a difference takes
+the transfer register and copies the request into the acknowledge. The
+pclk side synchronizes the acknowledge and may start the next transfer
+when the two agree. A transfer starts after every CFG write, after every
+FLUSH, after the APB reset ends, and whenever the core requests the
+configuration (after a core reset). The core's request is a level,
+synchronized into pclk.
+
+Status flows the other way on the same scheme. The clk side collects
+error events, moves them into a transfer register when no transfer is in
+flight, and toggles a request. The pclk side adds them to STATUS.
+
+A CFG write is taken by the core within 40 clk cycles after the APB
+access ends, with pclk at 10 ns. A group whose pass 1 is commanded later
+uses the new values.
+
+10 Resets
+=========
+
+Both resets are asserted asynchronously at the ports, synchronized in
+their own domain by two flops, and act synchronously, because no scan flop
+of the kit has an asynchronous reset. The core reset reaches the slices
+through one register at the top and one in the slice. The table gives each
+reset's action and minimum length.
+
+=========  ==================================================  ==============
+Reset      Action                                              Minimum length
+=========  ==================================================  ==============
+rst_n      clears every frame, tag, slot, stream, pass, stall   8 clk cycles
+           buffer and the core's copy of the configuration;
+           on release the core requests the configuration,
+           and sym_ready and pri_ready stay low until it has
+           arrived; memory contents are not cleared
+presetn    returns the APB registers to their defaults; the     4 pclk cycles
+           defaults are then sent to the core, which applies
+           them to groups whose pass 1 is commanded later
+=========  ==================================================  ==============
+
+No port accepts a transfer while the logic behind it is in reset:
+sym_ready, pri_ready and llr_valid are low while the core reset is active,
+and apb_pready is low while the APB reset is active. The rst_n length
+covers the two synchronizer stages, the two distribution registers and
+two cycles of margin; after it every pipeline has seen at least one
+active cycle. The presetn length covers the two synchronizer stages and
+two cycles of margin. An access in the first cycle after either reset is
+served normally.
+
+11 Scan and clock gating
+========================
+
+Scan is full, with clock gating. The RTL instantiates clock gates
+(idm_clock_gate) whose test enable is scan_en. scan_en, scan_in and
+scan_out are never registered. Each slice has 24 chains and the top 8 of
+its own; the top's scan_in[8+24k+j] and scan_out[8+24k+j] connect to
+chain j of slice k, so the chip's decompressor sees 104 chains whose
+lengths must lie within 5% of the longest. Flops are swapped to scan flops
+after the floorplan and stitched by location after global placement. In
+mode shift both clocks run at 100 MHz, and a chain that changes clock
+passes a lockup latch. No chain ends on a synchronizer's first stage.
+
+12 Floorplan
+============
+
+The slices form a 2x2 array with 10 um channels, the north row placed R0
+and the south row MX, so the control edge of every slice faces the
+horizontal channel. Symbols enter on the west edge, the decoder interfaces
+sit on the east edge, and APB, clocks and scan on the south edge. The
+first outline estimate follows.
+
+=============  ==========  ================================================
+Region         Size (um)   Contents
+=============  ==========  ================================================
+slice          200 x 200   8 macros (11,390 um2), cells at 62%
+west column    40 x 420    staging macros facing east, symbol input,
+                           scheduler, APB
+east column    15 x 420    prior input, LLR output, lockstep check
+channels       10 wide     clock trunk, resets, commands, repeaters
+block          465 x 420   aspect ratio about 1.1
+=============  ==========  ================================================
+
+Inside a slice, the four symbol stores stand in two columns along the west
+edge and the three prior stores and u_fwd along the east edge, all with
+their pins toward the datapath in the middle. Slices route on M1 to M6 and
+leave every third M6 track free for the top, which routes on M1 to M7.
+M8 and M9 carry the top's power mesh. The static drop limit of 3% is
+shared as 2.5% for the top and 0.5% inside a slice.
+
+The clock enters on the south edge at the vertical channel, rises to the
+block centre and branches along the horizontal channel to each slice's
+clock pin in the middle of its control edge.
