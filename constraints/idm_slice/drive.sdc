@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------
+# drive.sdc : slice input drivers
+# ------------------------------------------------------------------
+
+# Port drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

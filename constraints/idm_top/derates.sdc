@@ -1,0 +1,19 @@
+# ------------------------------------------------------------------
+# derates.sdc : top on-chip variation
+# ------------------------------------------------------------------
+
+# Cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The staging macros have a typical view only, so they take twice the
+# derate of the cells at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# The slices take the derate above and nothing more. Their views exist
+# at every corner, so the typical-only 10% does not apply. The timing
+# model is written without the slice's own derates, and the global
+# derate reaches the views' delay arcs, so the variation counts once.

@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------
+# flow.sdc : top constraints for synthesis and layout
+# ------------------------------------------------------------------
+
+set constraint_dir [file dirname [info script]]
+set clk_period     714
+
+source $constraint_dir/clocks.sdc
+
+# Scan enable is left free, unlike in the sign-off modes, so that the
+# shift paths get hold repair and scan_en gets its buffer tree.
+
+source $constraint_dir/drive.sdc
+source $constraint_dir/load.sdc
+source $constraint_dir/derates.sdc
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set clk_arrival  [at_mean_arrival clk]
+set pclk_arrival [at_mean_arrival pclk]
+
+source $constraint_dir/io_sym.sdc
+source $constraint_dir/io_pri.sdc
+source $constraint_dir/io_llr.sdc
+source $constraint_dir/io_apb.sdc
+source $constraint_dir/io_scan.sdc
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+source $constraint_dir/cdc.sdc

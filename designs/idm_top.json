@@ -1,0 +1,90 @@
+{
+  "top": "idm_top",
+  "files": [
+    "rtl/idm_pkg.sv",
+    "rtl/idm_sram_256x128.sv",
+    "rtl/idm_sram_64x256.sv",
+    "rtl/idm_clock_gate.sv",
+    "rtl/idm_sram_256x256.sv",
+    "rtl/idm_sync.sv",
+    "rtl/idm_load.sv",
+    "rtl/idm_stores.sv",
+    "rtl/idm_soft.sv",
+    "rtl/idm_corr.sv",
+    "rtl/idm_bm.sv",
+    "rtl/idm_trellis_fwd.sv",
+    "rtl/idm_trellis_bwd.sv",
+    "rtl/idm_decide.sv",
+    "rtl/idm_rotate.sv",
+    "rtl/idm_demap.sv",
+    "rtl/idm_llr_out.sv",
+    "rtl/idm_slice_ctrl.sv",
+    "rtl/idm_slice.sv",
+    "rtl/idm_sym_in.sv",
+    "rtl/idm_stage.sv",
+    "rtl/idm_sched.sv",
+    "rtl/idm_pri_split.sv",
+    "rtl/idm_llr_merge.sv",
+    "rtl/idm_apb_regs.sv",
+    "rtl/idm_reset_ctrl.sv",
+    "rtl/idm_top.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "idm_tb",
+    "files": [
+      "model/idm_ref_pkg.sv",
+      "tb/idm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "idm_slice"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/idm_top/flow.sdc"
+    ]
+  },
+  "inc": [],
+  "platform": "asap7",
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/idm_ref_pkg.sv"
+}

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# idm_slice.toml : sign-off configuration of the slice partition
+# ------------------------------------------------------------------
+include = "signoff/idm_slice.limits.toml"
+design  = "designs/idm_slice.json"
+
+[files]
+synth = "build/idm_slice/synth/idm_slice.v"
+def   = "build/idm_slice/final.def"
+gds   = "build/idm_slice/final.gds"
+
+# ------------------------------------------------------------------
+# Modes and port budgets
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/idm_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/idm_slice/shift.sdc"]
+
+# every slice port is registered at both ends: half a period each side
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# the kit ships an empty stub for this one
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chained in the layout flow"
