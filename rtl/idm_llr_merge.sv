@@ -1,0 +1,116 @@
+// ------------------------------------------------------------------
+// idm_llr_merge.sv : LLR output register and lockstep check
+// ------------------------------------------------------------------
+module idm_llr_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // slice lanes
+  input  logic [3:0]   lane_valid,
+  input  logic [3:0]   lane_sof,
+  input  logic [7:0]   lane_tag,
+  input  logic [7:0]   lane_pass,
+  input  logic [15:0]  lane_seq,
+  input  logic [639:0] lane_data,
+  output logic [3:0]   llr_next,
+
+  // LLR port
+  output logic         llr_valid,
+  input  logic         llr_ready,
+  output logic         llr_sof,
+  output logic [1:0]   llr_tag,
+  output logic [1:0]   llr_pass,
+  output logic [639:0] llr_data,
+
+  output logic         pass_done,
+  output logic [1:0]   pass_tag,
+  output logic         lockstep_error
+);
+
+  logic        load;
+  logic        sent;
+  logic        pass_end;
+  logic [7:0]  beat_count;
+  logic [9:0]  lane_fields [4];
+  logic        mismatch;
+  logic        data_clk;
+
+  // Only the beat numbered llr_next is taken, and only into a free or
+  // emptying register; the slices replay whatever was not taken.
+  assign load = lane_valid[0] & (lane_seq[3:0] == llr_next) & (~llr_valid | llr_ready);
+  assign sent = llr_valid & llr_ready;
+  assign pass_end = sent & ~llr_sof & (beat_count == 8'd255);
+
+  // lockstep compare
+  always_comb begin
+    mismatch = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      lane_fields[k] = {lane_valid[k], lane_sof[k], lane_tag[2*k +: 2], lane_pass[2*k +: 2], lane_seq[4*k +: 4]};
+    end
+    for (int k = 1; k < 4; k++) begin
+      mismatch = mismatch | (lane_fields[k] != lane_fields[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+      llr_next <= 4'd0;
+      beat_count <= 8'd0;
+      pass_done <= 1'b0;
+      lockstep_error <= 1'b0;
+    end else begin
+      llr_valid <= load | (llr_valid & ~llr_ready);
+      if (load) begin
+        llr_next <= llr_next + 4'd1;
+      end
+      if (sent) begin
+        beat_count <= llr_sof ? 8'd1 : beat_count + 8'd1;
+      end
+      pass_done <= pass_end;
+      lockstep_error <= load & mismatch;
+    end
+  end
+
+  // beat fields from lane 0
+  always_ff @(posedge clk) begin
+    if (load) begin
+      llr_sof <= lane_sof[0];
+      llr_tag <= lane_tag[1:0];
+      llr_pass <= lane_pass[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent) begin
+      pass_tag <= llr_tag;
+    end
+  end
+
+  // beat data, clock gated by the load
+  idm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    llr_data <= lane_data;
+  end
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  a_llr_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    llr_valid && !llr_ready |-> !load)
+    else $error("llr output register overwritten while held");
+
+  a_llr_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_tag)
+                                && $stable(llr_pass) && $stable(llr_sof))
+    else $error("llr port changed while held");
+
+endmodule
