@@ -45,6 +45,7 @@
       "rtl/idm_reset_ctrl.sv",
       "rtl/idm_top.sv",
       "model/idm_ref_pkg.sv",
+      "tb/idm_tb_pkg.sv",
       "tb/idm_tb.sv"
     ],
     "inc": [],

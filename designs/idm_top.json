@@ -57,13 +57,25 @@
     "top": "idm_tb",
     "files": [
       "model/idm_ref_pkg.sv",
+      "tb/idm_tb_pkg.sv",
       "tb/idm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=turnaround",
+      "+test=stall",
+      "+test=mislabel",
+      "+test=symsof",
+      "+test=corerst",
+      "+test=apbrst",
+      "+test=rstrand",
+      "+test=rstsweep",
+      "+test=cfgchange",
+      "+test=flush",
+      "+test=prisof"
     ]
   },
   "macros": [

@@ -30,7 +30,7 @@ stated. No requirement was eased. The last column names the bench run
        overwrite its live phase set, and LLRs leave wrong without a flag.
      - high
      - One phase set per prior slot, bound and released with the slot.
-     - bench run ``backpressure``: decoder at minimum latency, llr_ready
+     - bench run ``stall``: decoder at minimum latency, llr_ready
        low for 300 cycles after a pass 1, every LLR checked.
    * - 2
      - At full rate the engine is busy 98.8% of the time and passes run
@@ -75,7 +75,7 @@ stated. No requirement was eased. The last column names the bench run
      - medium
      - The release of the core reset requests the configuration again,
        and sym_ready and pri_ready stay low until it arrives.
-     - bench run ``core_reset``: rst_n alone in mid-traffic with
+     - bench run ``corerst``: rst_n alone in mid-traffic with
        non-default configuration, at its minimum length.
    * - 7
      - The top's port and crossing registers alone give at least 3,218
