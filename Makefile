@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------
+# Makefile : demapper block build
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+-include mk/lib.mk
+-include tools/tools.mk
+include mk/flow.mk
+
+# ------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------
+
+# Hooks: every makefile included above may add its own recipe.
+.PHONY: test ci
+test::
+	@:
+
+ci:: test

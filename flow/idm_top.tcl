@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# idm_top.tcl : top level layout settings
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# 40 um west column, two 200 um slices with a 10 um channel, 15 um east
+# column; 5 um margins north and south of the two slice rows.
+set site                  asap7sc7p5t
+set die_size              {465.0 420.0}
+set core_margin           1.08
+
+set macro_halo            {2.16 1.08}
+set column_channel        0.0
+set column_gap            0.0
+set macro_pitch_y         0.048
+
+# Staging stores in the west column, mirrored so that their pins face the
+# slices, and stacked about the horizontal channel.
+#   edge  orientation  alignment  members {master pattern}
+set macro_columns {
+  {west  MY  centre  {{fakeram7_256x256 {\mu_stage0\M}} {fakeram7_256x256 {\mu_stage1\M}}}}
+}
+
+# Slices in a 2x2 array. The north row is placed R0 and the south row MX,
+# so that the control edge of every slice faces the horizontal channel.
+#   slice: column row (row 0 is south)
+set partition_cell        idm_slice
+set partition_pattern     {\mu_slice%d\M}
+set partition_origin      {40.0 5.0}
+set partition_channel     10.0
+set partition_array       {0 {0 1}  1 {1 1}  2 {0 0}  3 {1 0}}
+set partition_orient      {0 MX  1 R0}
+
+# The slice's M6 grid (offset and pitch) must fall on the top's in both
+# orientations: the reserved tracks then carry the top's buses. The x
+# step keeps the slice's M5 pins on the top's M5 tracks.
+set partition_track       {0.016 0.064}
+set partition_pitch_x     0.048
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set row_min_width         4.0
+
+# ------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------
+
+#   layer  x_offset  x_pitch  y_offsets  y_pitch
+set track_grid {
+  M1  0.009  0.036  {0.009}                                    0.036
+  M2  0.009  0.036  {0.045 0.081 0.117 0.153 0.189 0.225 0.270}  0.270
+  M3  0.009  0.036  {0.009}                                    0.036
+  M4  0.009  0.036  {0.012}                                    0.048
+  M5  0.012  0.048  {0.012}                                    0.048
+  M6  0.012  0.048  {0.016}                                    0.064
+  M7  0.016  0.064  {0.016}                                    0.064
+  M8  0.116  0.080  {0.116}                                    0.080
+  M9  0.116  0.080  {0.116}                                    0.080
+}
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_layers            {M6 M5}
+set pin_min_distance      0
+set pin_sides {
+  west   {sym_*}
+  east   {pri_* llr_*}
+  south  {apb_* scan_* clk rst_n pclk presetn}
+}
+
+# The clock enters at the foot of the vertical channel.
+set clock_pin [list clk south [expr {
+  [lindex $partition_origin 0] + 200.0 + [lindex $partition_channel 0] / 2.0}]]
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set routing_layers        {M2 M7}
+set clock_layers          {M4 M7}
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# M8 and M9 carry the mesh, fed at the M9 straps under the bumps (one a
+# rail every 40 um). M7 reaches the slices' M6 straps.
+set pdn_pin_layers        {M9}
+set pdn_rails             {M1 M2}
+set rail_width            0.018
+
+#   layer  width  spacing  pitch  offset
+set pdn_straps {
+  M5  0.12   2.58   5.40   0.30
+  M6  0.288  2.40   5.376  0.072
+  M7  0.544  4.496  10.08  1.00
+  M8  1.60   8.48   20.16  2.00
+  M9  1.60   8.48   20.16  2.00
+}
+
+# The cut pitches keep V6 and V8 arrays at the spacing of the DRC deck.
+#   layers  cut pitch (0: the rule's own)
+set pdn_connects {
+  {M1 M2}  0
+  {M2 M5}  0
+  {M5 M6}  0
+  {M6 M7}  0.078
+  {M7 M8}  0
+  {M8 M9}  0.114
+}
+
+#   name  masters  connects
+set pdn_macro_grids {
+  {stages  {fakeram7_256x256}  {{M4 M5} 0}}
+  {slices  {idm_slice}         {{M6 M7} 0.078}}
+}
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_enable_port      scan_en
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density         0.60

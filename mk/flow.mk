@@ -1,0 +1,159 @@
+# ------------------------------------------------------------------
+# flow.mk : layout stages of both levels, up to placement
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------
+
+BUILD        ?= build
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR          ?= openroad
+PNR_FLAGS    ?= -exit -no_splash -threads $(THREADS)
+CHECK_PNR    ?= openroad -exit -no_splash -threads 1
+
+SLICE := idm_slice
+TOP   := idm_top
+
+# Restricted libraries, every approved threshold flavour. The library
+# makefile names them; these stand in where it is missing. The flow
+# itself runs at SS.
+FLOW_CORNER  ?= SS
+VIEW_CORNERS ?= SS TT FF
+LIB_DIR      ?= build/lib
+LIB_TECH_LEF ?= $(LIB_DIR)/asap7_tech.lef
+LIB_CELL_LEF ?= $(LIB_DIR)/asap7_cells.lef
+LIB_SS       ?= $(wildcard $(LIB_DIR)/asap7_*_SS.lib.gz)
+LIB_TT       ?= $(wildcard $(LIB_DIR)/asap7_*_TT.lib.gz)
+LIB_FF       ?= $(wildcard $(LIB_DIR)/asap7_*_FF.lib.gz)
+TECH_LEF     := $(LIB_TECH_LEF)
+CELL_LEF     := $(LIB_CELL_LEF)
+
+MACROS_$(SLICE) := fakeram_256x128 fakeram7_64x256
+MACROS_$(TOP)   := fakeram7_256x256
+
+NETLIST_$(SLICE)  ?= $(BUILD)/$(SLICE)/synth/$(SLICE).v
+NETLIST_$(TOP)    ?= $(BUILD)/$(TOP)/synth/$(TOP).v
+SDC_$(SLICE)      ?= constraints/$(SLICE)/flow.sdc
+SDC_$(TOP)        ?= constraints/$(TOP)/flow.sdc
+VIEW_SDC_$(SLICE) ?= constraints/$(SLICE)/view.sdc
+
+# The slice is a hardened block at the top: its abstract, and a timing
+# model at each corner. The top's flow reads the SS model.
+SLICE_VIEW_DIR := $(BUILD)/$(SLICE)/views
+SLICE_LEF      := $(SLICE_VIEW_DIR)/$(SLICE).lef
+slice_model     = $(SLICE_VIEW_DIR)/$(SLICE)_$(1).lib
+SLICE_VIEWS    := $(SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(call slice_model,$(corner)))
+
+# $(call libs,LEVEL,CORNER): cells at a corner and the level's blocks
+libs = $(LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
+       $(if $(filter $(TOP),$(1)),$(call slice_model,$(2)))
+lefs = $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lef) \
+       $(if $(filter $(TOP),$(1)),$(SLICE_LEF))
+
+# SDC files source their neighbours and the sign-off timing procedures.
+sdc_files = $(wildcard $(dir $(1))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
+
+# ------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------
+
+# $(inputs_STAGE) with $(1) the level
+inputs_floorplan = $(TECH_LEF) $(call lefs,$(1)) $(call libs,$(1),$(FLOW_CORNER)) \
+                   $(NETLIST_$(1)) $(call sdc_files,$(SDC_$(1)))
+inputs_pdn       = $(BUILD)/$(1)/floorplan.odb
+inputs_scan      = $(BUILD)/$(1)/pdn.odb
+inputs_place     = $(BUILD)/$(1)/scan.odb $(call libs,$(1),$(FLOW_CORNER)) \
+                   $(call sdc_files,$(SDC_$(1)))
+inputs_abstract  = $(BUILD)/$(1)/place.odb
+$(foreach corner,$(VIEW_CORNERS),$(eval inputs_model_$(corner) = \
+  $$(BUILD)/$$(1)/place.odb $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
+
+# $(call flow_env,LEVEL,CORNER)
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
+  FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_TECH_LEF=$(TECH_LEF) \
+  FLOW_LEFS="$(call lefs,$(1))" FLOW_LIBS="$(call libs,$(1),$(2))" FLOW_CORNER=$(2) \
+  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) FLOW_VIEW_SDC=$(VIEW_SDC_$(1))
+
+# ------------------------------------------------------------------
+# Stage rules
+# ------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage keeps a stamp with the sums of its inputs and its command;
+# the stamp is rewritten only when that text differs, and the stage's
+# outputs depend on the stamp alone.
+#   $(call stage,LEVEL,STAGE,OUTPUTS,SCRIPT,CORNER)
+define stage
+$(BUILD)/$(1)/stamps/$(2).sha256: flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(call inputs_$(2),$(1)) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(PNR) $(PNR_FLAGS) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
+	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1) $(2)"
+	@start=$$$$(date +%s); \
+	 if $(call flow_env,$(1),$(5)) $(PNR) $(PNR_FLAGS) flow/$(4).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	   echo "$(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	 else \
+	   tail -n 30 $(BUILD)/$(1)/logs/$(2).log; \
+	   echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; \
+	   exit 1; \
+	 fi
+	@for file in $(3); do test -s $$$$file || { echo "$(1) $(2) wrote no $$$$file"; exit 1; }; done
+	@touch $(3)
+endef
+
+$(foreach level,$(SLICE) $(TOP),\
+  $(eval $(call stage,$(level),floorplan,$(BUILD)/$(level)/floorplan.odb,floorplan,$(FLOW_CORNER)))\
+  $(eval $(call stage,$(level),pdn,$(BUILD)/$(level)/pdn.odb,pdn,$(FLOW_CORNER)))\
+  $(eval $(call stage,$(level),scan,$(BUILD)/$(level)/scan.odb,scan,$(FLOW_CORNER)))\
+  $(eval $(call stage,$(level),place,$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.def,place,$(FLOW_CORNER))))
+
+# Each timing model is written in a session of its own corner: with
+# several corners loaded, every model would take the slow clock-to-output.
+$(eval $(call stage,$(SLICE),abstract,$(SLICE_LEF),abstract,$(FLOW_CORNER)))
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call stage,$(SLICE),model_$(corner),$(call slice_model,$(corner)),model,$(corner))))
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-place slice-views
+.PHONY: top-floorplan top-pdn top-scan top-place
+.PHONY: floorplan place check-floorplan FORCE
+
+slice-floorplan: $(BUILD)/$(SLICE)/floorplan.odb
+slice-pdn:       $(BUILD)/$(SLICE)/pdn.odb
+slice-scan:      $(BUILD)/$(SLICE)/scan.odb
+slice-place:     $(BUILD)/$(SLICE)/place.odb
+slice-views:     $(SLICE_VIEWS)
+top-floorplan:   $(BUILD)/$(TOP)/floorplan.odb
+top-pdn:         $(BUILD)/$(TOP)/pdn.odb
+top-scan:        $(BUILD)/$(TOP)/scan.odb
+top-place:       $(BUILD)/$(TOP)/place.odb
+
+floorplan: slice-floorplan top-floorplan
+place: slice-place slice-views top-place
+
+FORCE:
+
+# ------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------
+
+# $(call check_floorplan,LEVEL)
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def \
+  CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" CHECK_ABSTRACT=$(SLICE_LEF) \
+  $(CHECK_PNR) scripts/check_floorplan.tcl
+
+# Both levels are checked before the verdict.
+check-floorplan: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_LEF)
+	@status=0; \
+	 $(call check_floorplan,$(SLICE)) || status=1; \
+	 $(call check_floorplan,$(TOP)) || status=1; \
+	 exit $$status
