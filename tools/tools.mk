@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# tools.mk : tool commands and the synthesis rules
+# ------------------------------------------------------------------
+# Include after mk/lib.mk: the rules below expand its variables when read.
+
+# Tool commands
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+SYNTH_LEVELS   := idm_slice idm_top
+SYNTH_THREADS  := 4
+SYNTH_RTL      := rtl/idm_pkg.sv $(filter-out rtl/idm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_NETLISTS := $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/$(level).v)
+
+# Constraints
+# Synthesis reads the level's flow.sdc. A level without constraints yet
+# is synthesized against a stand-in clock of 714 ps on clk, written
+# under build/.
+synth_sdc = $(or $(wildcard constraints/$(1)/flow.sdc),build/$(1)/synth/clock.sdc)
+
+build/%/synth/clock.sdc:
+	mkdir -p $(@D)
+	echo 'create_clock -name clk -period 714 [get_ports clk]' > $@
+
+define synth_rule
+build/$(1)/synth/$(1).v: $$(SYNTH_RTL) $$(call synth_sdc,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk \
+		$$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF)
+	mkdir -p $$(@D)
+	for style in units flat; do \
+	  SYNTH_OUT=$$(@D) SYNTH_SDC=$$(call synth_sdc,$(1)) SYNTH_THREADS=$$(SYNTH_THREADS) \
+	  SYNTH_LIBERTY="$$(LIB_SS)" SYNTH_MACRO_LIBERTY="$$(LIB_MACRO_LIB)" \
+	  SYNTH_LEF="$$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF)" \
+	  /usr/bin/time -f 'wall %e s, cpu %U s, peak %M kB' -o $$(@D)/$$$$style.time \
+	    $$(SYNTH) tools/synth.tcl $(1) $$$$style > $$(@D)/$$$$style.log 2>&1 \
+	    || { tail -n 30 $$(@D)/$$$$style.log; exit 1; }; \
+	  cat $$(@D)/$$$$style.time >> $$(@D)/$$$$style.log; \
+	done
+	mv $$(@D)/flat.log $$(@D)/synth.log
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rule,$(level))))
