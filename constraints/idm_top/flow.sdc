@@ -7,8 +7,11 @@ set clk_period     714
 
 source $constraint_dir/clocks.sdc
 
-# Scan enable is left free, unlike in the sign-off modes, so that the
-# shift paths get hold repair and scan_en gets its buffer tree.
+# Scan enable is held at 0 as in mode func. The shift paths run at 10 ns
+# and get their hold repair in a pass of their own after the chains are
+# stitched; timing scan_en at the func period here would ask for a
+# 714 ps scan_en tree that no mode needs.
+set_case_analysis 0 [get_ports scan_en]
 
 source $constraint_dir/drive.sdc
 source $constraint_dir/load.sdc
