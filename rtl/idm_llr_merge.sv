@@ -104,11 +104,19 @@ module idm_llr_merge (
   // Checks
   // ----------------------------------------------------------------
 
-  a_llr_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // assertions apply from the first reset on, not from a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  a_llr_hold : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     llr_valid && !llr_ready |-> !load)
     else $error("llr output register overwritten while held");
 
-  a_llr_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_llr_stable : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_tag)
                                 && $stable(llr_pass) && $stable(llr_sof))
     else $error("llr port changed while held");

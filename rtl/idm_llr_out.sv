@@ -198,24 +198,32 @@ module idm_llr_out (
       issue_ok <= issue ? (committed < count_t'(CREDIT_LIMIT - 1)) : (committed < count_t'(CREDIT_LIMIT));
   end
 
+  // assertions apply from the first reset on, not from a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // ----------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------
   // A write with 15 beats held would make the held count wrap, and the
   // next write would land on a beat that the top may still ask for.
-  a_no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overwrite : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     beat_valid |-> (seq_t'(write_seq - next_seq) != seq_t'(CREDIT_LIMIT)))
     else $error("beat written over a held beat");
 
-  a_issue_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_credit : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     issue |-> issue_ok)
     else $error("read issued without credit");
 
-  a_beat_issued : assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_issued : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     beat_valid |-> (in_flight != '0))
     else $error("beat arrived that was never issued");
 
-  a_read_in_window : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_in_window : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     seq_t'(read_seq - next_seq) <= seq_t'(write_seq - next_seq))
     else $error("presentation outside the held beats");
 

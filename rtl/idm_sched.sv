@@ -241,12 +241,20 @@ module idm_sched (
   // Checks
   // ----------------------------------------------------------------
 
-  a_one_command : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // assertions apply from the first reset on, not from a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  a_one_command : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     cmd_valid |-> !$past(cmd_valid, 1) && !$past(cmd_valid, 2)
                   && !$past(cmd_valid, 3) && !$past(cmd_valid, 4))
     else $error("command sent within four cycles of another");
 
-  a_slot_binding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_slot_binding : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     command && state[pick] == WAITING |-> !slot_busy[command_slot])
     else $error("pass 1 bound to a busy slot");
 

@@ -216,15 +216,23 @@ module idm_stage (
   // Checks
   // ----------------------------------------------------------------
 
-  a_stage0_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // assertions apply from the first reset on, not from a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  a_stage0_access : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(mem_write[0] && mem_read[0]))
     else $error("u_stage0 written and read in one cycle");
 
-  a_stage1_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stage1_access : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(mem_write[1] && mem_read[1]))
     else $error("u_stage1 written and read in one cycle");
 
-  a_fill_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fill_full : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(wr_valid && stage_full[wr_macro]))
     else $error("write into a full staging macro");
 
