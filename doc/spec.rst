@@ -504,6 +504,14 @@ active cycle. The presetn length covers the two synchronizer stages and
 two cycles of margin. An access in the first cycle after either reset is
 served normally.
 
+After a core reset the clk side's acknowledge register starts at zero. If
+the request of the last transfer stands at one, the core takes the
+transfer register again at once, since it always holds the last
+configuration sent, and sym_ready and pri_ready may rise 5 cycles after
+the release. Otherwise the core's request brings a new transfer within 40
+cycles. A CFG write made during the core reset follows within 40 cycles of
+the release, before any group that arrives after the reset can be loaded.
+
 11 Scan and clock gating
 ========================
 

@@ -434,13 +434,15 @@ module idm_tb;
         fail($sformatf("sym_ready %b pri_ready %b llr_valid %b during the core reset",
                        sym_ready, pri_ready, llr_valid));
     end
-    // With no transfer in flight, the configuration needs the core's request
+    // The core may take the transfer that its reset left unanswered, so the
+    // readies may rise once the release has passed the synchronizer, the
+    // distribution register and the capture (spec 10), not before.
     if (verbose && rst_n === 1'b1 && rst_low_edges == 0 && (cfg_pending || !cfg_ok) &&
         (sym_ready === 1'b1 || pri_ready === 1'b1))
       $display("cycle %0d: sym_ready %b pri_ready %b, %.3f ns after the core reset ended",
                cycle, sym_ready, pri_ready, $realtime - rst_rise_t);
     if (cfg_pending && rst_n === 1'b1) begin
-      if ($realtime >= rst_rise_t + 6.0 * period_ns)
+      if ($realtime >= rst_rise_t + 4.0 * period_ns)
         cfg_pending = 1'b0;
       else if (sym_ready !== 1'b0 || pri_ready !== 1'b0)
         fail("sym_ready or pri_ready high before the core's configuration request can have been served");
