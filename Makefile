@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include mk/lib.mk
 -include tools/tools.mk
 include mk/flow.mk
+include mk/ci.mk
 
 # ------------------------------------------------------------------
 # Tests

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------
+# ci.mk : checks run on every landing
+# ------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CI_CORES ?= 8
+
+check_placed = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def \
+  CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" \
+  $(CHECK_PNR) scripts/check_placed.tcl
+
+cell_report = python3 scripts/cell_report.py $(2) --level $(1) \
+  --approved $(LIB_DIR)/approved_cells.txt --out $(BUILD)/$(1)/reports/cells_$(3).txt
+
+.PHONY: check-placed cell-reports signoff-function signoff-early
+
+# Legal macros and cells, and every supply pin connected
+check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def
+	@status=0; \
+	 $(call check_placed,$(SLICE)) || status=1; \
+	 $(call check_placed,$(TOP)) || status=1; \
+	 exit $$status
+
+# Cell-list compliance and Vt mix of every netlist and database
+cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def
+	@status=0; \
+	 $(call cell_report,$(SLICE),$(NETLIST_$(SLICE)),synth) || status=1; \
+	 $(call cell_report,$(TOP),$(NETLIST_$(TOP)),synth) || status=1; \
+	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/place.def,place) || status=1; \
+	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/place.def,place) || status=1; \
+	 exit $$status
+
+# Bench and mutants at the top, design rules at both levels
+signoff-function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$(TOP)_function
+	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_function
+
+# Constraints and taps on each placed level
+signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIEWS)
+	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
+
+ci:: signoff-function place check-floorplan check-placed cell-reports signoff-early
