@@ -27,9 +27,16 @@ build/%/synth/clock.sdc:
 	mkdir -p $(@D)
 	echo 'create_clock -name clk -period 714 [get_ports clk]' > $@
 
+# Synthesis reruns when the content of its inputs changes, not their
+# dates: the stamp holds their sums and is rewritten only when it differs.
 define synth_rule
-build/$(1)/synth/$(1).v: $$(SYNTH_RTL) $$(call synth_sdc,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk \
-		$$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF)
+build/$(1)/stamps/synth.sha256: $$(SYNTH_RTL) $$(call synth_sdc,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk \
+		$$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sha256
 	mkdir -p $$(@D)
 	for style in units flat; do \
 	  SYNTH_OUT=$$(@D) SYNTH_SDC=$$(call synth_sdc,$(1)) SYNTH_THREADS=$$(SYNTH_THREADS) \
