@@ -41,3 +41,11 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
 ci:: signoff-function place check-floorplan check-placed cell-reports signoff-early
+
+# ------------------------------------------------------------------
+# Picture of the placed top for the README
+# ------------------------------------------------------------------
+.PHONY: image
+image: $(BUILD)/$(TOP)/place.def $(SLICE_LEF)
+	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(TOP))" IMAGE_DEF=$(BUILD)/$(TOP)/place.def \
+	  IMAGE_PNG=runs/idm_top_place.png klayout -zz -r scripts/layout_image.py

@@ -88,11 +88,11 @@ module idm_demap #(
   end
 
   // G * L of a one-hot prior value
-  function automatic wide_t product_of(input logic [15:0] level_hot);
+  function automatic wide_t product_of(input product_row_t table_row, input logic [15:0] level_hot);
     product_t product;
     product = '0;
     for (int level = 0; level < 16; level++) begin
-      product = product | ({8{level_hot[level]}} & product_t'(gain_table[level]));
+      product = product | ({8{level_hot[level]}} & product_t'(table_row[level]));
     end
     return wide_t'(product);
   endfunction
@@ -127,8 +127,8 @@ module idm_demap #(
         magnitude_prior <= 16'(1) << prior_word[32*m+8*d+4 +: 4];
       end
 
-      assign p = product_of(sign_prior);
-      assign q = product_of(magnitude_prior);
+      assign p = product_of(gain_table, sign_prior);
+      assign q = product_of(gain_table, magnitude_prior);
 
       // sign tests
       assign upper_test = y + q - OFFSET;
