@@ -1,0 +1,56 @@
+..
+   ------------------------------------------------------------------
+   integration.rst : notes for chip integration
+   ------------------------------------------------------------------
+
+===============================================
+Grasmere-IDM iterative demapper: integration
+===============================================
+
+1 Hand-off views
+================
+
+The block is delivered as the top's GDS with the slice abstracts and
+timing models, the constraints by mode, the cell-list script, and a Vt-mix
+and list-compliance report per level. The make targets that build each view
+are listed below.
+
+==========================  ==============================================
+View                        Built by
+==========================  ==============================================
+restricted libraries        ``make build/lib/approved_cells.txt``
+netlists                    ``make build/idm_slice/synth/idm_slice.v``
+                            and the same for idm_top
+placed databases and DEF    ``make place``
+slice abstract and models   ``make slice-views`` (SS, TT and FF, each
+                            written in a session of its own)
+compliance reports          ``make cell-reports``
+==========================  ==============================================
+
+Routed databases, GDS and SPEF follow with the clock tree and routing
+stages, which are not yet part of the flow.
+
+2 Clocks and resets
+===================
+
+clk and pclk enter on the south edge. The two clocks are asynchronous, and
+the only paths between them are the configuration and status handshakes
+and the reset synchronizers, each bounded by one core period. rst_n and
+presetn may be asserted asynchronously, must be held for at least 8 clk
+and 4 pclk cycles, and are released by the block's own synchronizers.
+
+3 Power
+=======
+
+The block is fed on its M9 straps under the chip's bumps. The static drop
+limit of 3% is shared as 2.5% for the top's grid and 0.5% inside a slice.
+The top's share assumes one bump per rail every 40 um in both directions,
+each modelled as feed points spread over its 16 um pad. A bump pattern
+with wider spacing must be checked again before it is accepted.
+
+4 Test
+======
+
+The chip's decompressor sees 104 chains: chains 0 to 7 are the top's own,
+and chain 8 + 24k + j is chain j of slice k. scan_en is held at 0 in
+functional mode and is never registered inside the block.
