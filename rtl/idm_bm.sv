@@ -22,6 +22,7 @@ module idm_bm
 
   localparam int PROJ_BITS = 23;
   localparam int DIFF_BITS = 24;
+  localparam int HIGH_BITS = DIFF_BITS - 6;
 
   // 64 cos and 64 sin of states 0 to 7; states 8 to 15 are their negatives
   localparam int COS64 [8] = '{64, 59, 45, 24, 0, -24, -45, -59};
@@ -32,12 +33,34 @@ module idm_bm
   localparam int STEP_SIN [8] = '{24, 21, 14, 5, -5, -14, -21, -24};
 
   // ----------------------------------------------------------------
+  // Functions
+  // ----------------------------------------------------------------
+  // min(63, difference >> shift), with the shift one-hot and the bits
+  // that saturate (from shift + 6 up) given as a mask
+  function automatic logic [5:0] limited(input logic [DIFF_BITS-1:0] difference,
+                                         input logic [15:0]          shift_hot,
+                                         input logic [HIGH_BITS-1:0] high_mask);
+    logic [5:0] bits;
+    bits = '0;
+    for (int s = 0; s < 16; s++) begin
+      bits = bits | ({6{shift_hot[s]}} & difference[s +: 6]);
+    end
+    if (|(difference[DIFF_BITS-1:6] & high_mask)) begin
+      bits = 6'd63;
+    end
+    return bits;
+  endfunction
+
+  // ----------------------------------------------------------------
   // Input register
   // ----------------------------------------------------------------
+  // The correlation is held in four copies, one for each half of the
+  // projections and of the slopes. Each bit of it feeds about 40 adder
+  // inputs, and a single register spent a third of the cycle in buffers.
   logic                 valid_i;
   logic [SIDE_BITS-1:0] side_i;
   logic [3:0]           shift_i;
-  logic [63:0]          corr_i;
+  logic [63:0]          corr_i [4];
   logic                 clock_i;
 
   idm_clock_gate u_gate_i (
@@ -58,26 +81,34 @@ module idm_bm
   always_ff @(posedge clock_i) begin
     side_i <= in_side;
     shift_i <= in_shift;
-    corr_i <= in_corr;
+    for (int copy = 0; copy < 4; copy++) begin
+      corr_i[copy] <= in_corr;
+    end
   end
 
   // ----------------------------------------------------------------
-  // Stage A: projections and slopes
+  // Stage A: projections, slopes and peak
   // ----------------------------------------------------------------
   logic signed [PROJ_BITS-1:0] proj [2][8];
   logic                        rising [2][8];
   logic [15:0]                 peak [2];
+  logic [7:0]                  select [2];
+  logic                        negate [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic signed [PROJ_BITS-1:0] c_re;
       logic signed [PROJ_BITS-1:0] c_im;
+      logic signed [PROJ_BITS-1:0] s_re;
+      logic signed [PROJ_BITS-1:0] s_im;
       logic signed [PROJ_BITS-1:0] step;
-      c_re = PROJ_BITS'(signed'(corr_i[32*p +: 16]));
-      c_im = PROJ_BITS'(signed'(corr_i[32*p+16 +: 16]));
       for (int k = 0; k < 8; k++) begin
+        c_re = PROJ_BITS'(signed'(corr_i[k/4][32*p +: 16]));
+        c_im = PROJ_BITS'(signed'(corr_i[k/4][32*p+16 +: 16]));
+        s_re = PROJ_BITS'(signed'(corr_i[2+k/4][32*p +: 16]));
+        s_im = PROJ_BITS'(signed'(corr_i[2+k/4][32*p+16 +: 16]));
         proj[p][k] = c_re * PROJ_BITS'(COS64[k]) + c_im * PROJ_BITS'(SIN64[k]);
-        step = c_re * PROJ_BITS'(STEP_COS[k]) + c_im * PROJ_BITS'(STEP_SIN[k]);
+        step = s_re * PROJ_BITS'(STEP_COS[k]) + s_im * PROJ_BITS'(STEP_SIN[k]);
         rising[p][k] = ~step[PROJ_BITS-1];
       end
     end
@@ -99,11 +130,34 @@ module idm_bm
     end
   end
 
+  // peak as the projection to take and whether to negate it
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      select[p] = peak[p][7:0] | peak[p][15:8];
+      negate[p] = |peak[p][15:8];
+    end
+  end
+
+  // shift as a one-hot select and a mask of the saturating bits
+  logic [15:0]          shift_hot;
+  logic [HIGH_BITS-1:0] high_mask;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      shift_hot[s] = (shift_i == 4'(s));
+    end
+    for (int t = 0; t < HIGH_BITS; t++) begin
+      high_mask[t] = (t >= int'(shift_i));
+    end
+  end
+
   logic                        valid_a;
   logic [SIDE_BITS-1:0]        side_a;
-  logic [3:0]                  shift_a;
   logic signed [PROJ_BITS-1:0] proj_a [2][8];
-  logic [15:0]                 peak_a [2];
+  logic [7:0]                  select_a [2];
+  logic                        negate_a [2];
+  logic [15:0]                 shift_hot_a [2];
+  logic [HIGH_BITS-1:0]        high_mask_a [2];
   logic                        clock_a;
 
   idm_clock_gate u_gate_a (
@@ -121,11 +175,16 @@ module idm_bm
     end
   end
 
+  // shift select and mask held once per polarization, for their fanout
   always_ff @(posedge clock_a) begin
     side_a <= side_i;
-    shift_a <= shift_i;
     proj_a <= proj;
-    peak_a <= peak;
+    select_a <= select;
+    negate_a <= negate;
+    for (int p = 0; p < 2; p++) begin
+      shift_hot_a[p] <= shift_hot;
+      high_mask_a[p] <= high_mask;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -135,27 +194,22 @@ module idm_bm
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic                        negate;
       logic signed [DIFF_BITS-1:0] pick;
       logic signed [DIFF_BITS-1:0] below;
       logic signed [DIFF_BITS-1:0] above;
-      logic [DIFF_BITS-1:0]        shifted;
-      negate = |peak_a[p][15:8];
 
       // maximum = pick + negate
       pick = '0;
       for (int k = 0; k < 8; k++) begin
-        pick = pick | ({DIFF_BITS{peak_a[p][k]}} & DIFF_BITS'(proj_a[p][k]));
-        pick = pick | ({DIFF_BITS{peak_a[p][k+8]}} & ~DIFF_BITS'(proj_a[p][k]));
+        pick = pick | ({DIFF_BITS{select_a[p][k]}} & DIFF_BITS'(proj_a[p][k]));
       end
+      pick = pick ^ {DIFF_BITS{negate_a[p]}};
 
       for (int k = 0; k < 8; k++) begin
-        below = pick + DIFF_BITS'(negate) - DIFF_BITS'(proj_a[p][k]);
-        above = pick + DIFF_BITS'(negate) + DIFF_BITS'(proj_a[p][k]);
-        shifted = below >> shift_a;
-        pen[p][k] = (|shifted[DIFF_BITS-1:6]) ? 6'd63 : shifted[5:0];
-        shifted = above >> shift_a;
-        pen[p][k+8] = (|shifted[DIFF_BITS-1:6]) ? 6'd63 : shifted[5:0];
+        below = pick + DIFF_BITS'(negate_a[p]) - DIFF_BITS'(proj_a[p][k]);
+        above = pick + DIFF_BITS'(negate_a[p]) + DIFF_BITS'(proj_a[p][k]);
+        pen[p][k] = limited(below, shift_hot_a[p], high_mask_a[p]);
+        pen[p][k+8] = limited(above, shift_hot_a[p], high_mask_a[p]);
       end
     end
   end

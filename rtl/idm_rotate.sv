@@ -120,14 +120,19 @@ module idm_rotate #(
   // ----------------------------------------------------------------
   // Constant multiples
   // ----------------------------------------------------------------
-  multiples_t cos_multiples [2];
-  multiples_t sin_multiples [2];
+  // Each symbol has its own copy: shared by all four, a multiple bit
+  // drove about 70 partial-product selects and its register spent a
+  // quarter of the cycle on the load.
+  multiples_t cos_multiples [SYMBOLS_PER_CYCLE][2];
+  multiples_t sin_multiples [SYMBOLS_PER_CYCLE][2];
 
   always_ff @(posedge clk) begin
-    cos_multiples[0] <= multiples_of(COS128[phase_x]);
-    sin_multiples[0] <= multiples_of(SIN128[phase_x]);
-    cos_multiples[1] <= multiples_of(COS128[phase_y]);
-    sin_multiples[1] <= multiples_of(SIN128[phase_y]);
+    for (int m = 0; m < SYMBOLS_PER_CYCLE; m++) begin
+      cos_multiples[m][0] <= multiples_of(COS128[phase_x]);
+      sin_multiples[m][0] <= multiples_of(SIN128[phase_x]);
+      cos_multiples[m][1] <= multiples_of(COS128[phase_y]);
+      sin_multiples[m][1] <= multiples_of(SIN128[phase_y]);
+    end
   end
 
   // ----------------------------------------------------------------
@@ -149,8 +154,8 @@ module idm_rotate #(
       end
 
       always_ff @(posedge clk) begin
-        rot_word[32*m+16*p +: 8]   <= saturate(scaled_sum(in_phase, cos_multiples[p], quadrature, sin_multiples[p]));
-        rot_word[32*m+16*p+8 +: 8] <= saturate(scaled_sum(quadrature, cos_multiples[p], negated(in_phase), sin_multiples[p]));
+        rot_word[32*m+16*p +: 8]   <= saturate(scaled_sum(in_phase, cos_multiples[m][p], quadrature, sin_multiples[m][p]));
+        rot_word[32*m+16*p+8 +: 8] <= saturate(scaled_sum(quadrature, cos_multiples[m][p], negated(in_phase), sin_multiples[m][p]));
       end
     end
   end
