@@ -198,11 +198,17 @@ module idm_llr_out (
       issue_ok <= issue ? (committed < count_t'(CREDIT_LIMIT - 1)) : (committed < count_t'(CREDIT_LIMIT));
   end
 
-  // assertions apply from the first reset on, not from a random start
-  logic checks_armed = 1'b0;
+  // Assertions apply once the reset has been held for seven cycles, so
+  // that a random start state in the reset chain cannot arm them early.
+  logic [2:0] checks_reset_cycles = 3'd0;
+  logic       checks_armed        = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      checks_reset_cycles <= 3'd0;
+    else if (checks_reset_cycles != 3'd7)
+      checks_reset_cycles <= checks_reset_cycles + 3'd1;
+    if (checks_reset_cycles == 3'd6 && !rst_n)
       checks_armed <= 1'b1;
   end
 
