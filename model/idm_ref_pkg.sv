@@ -4,6 +4,10 @@
 
 package idm_ref_pkg;
 
+  // The outer loops carry unroll_disable, because Verilator inlines every
+  // call and unrolls loops of constant count at each call site. Unrolled,
+  // they made a bench file take minutes to compile.
+
   // ----------------------------------------------------------------
   // Types
   // ----------------------------------------------------------------
@@ -79,10 +83,12 @@ package idm_ref_pkg;
     logic signed [13:0] z_re, z_im;
     logic signed [19:0] acc_re, acc_im;
 
+    /* verilator unroll_disable */
     for (int b = 0; b < 16; b++) begin
       for (int p = 0; p < 2; p++) begin
         acc_re = '0;
         acc_im = '0;
+        /* verilator unroll_disable */
         for (int n = 64 * b; n < 64 * b + 64; n++) begin
           r_i  = sym[n][16*p    +: 8];
           r_q  = sym[n][16*p+8  +: 8];
@@ -164,6 +170,7 @@ package idm_ref_pkg;
 
     // forward, from zero before block 0
     for (int k = 0; k < 16; k++) prev[k] = '0;
+    /* verilator unroll_disable */
     for (int b = 0; b < 16; b++) begin
       for (int k = 0; k < 16; k++) begin
         below   = 4'(k - 1);
@@ -177,6 +184,7 @@ package idm_ref_pkg;
 
     // backward, from zero at block 15
     for (int k = 0; k < 16; k++) bwd[15][k] = '0;
+    /* verilator unroll_disable */
     for (int b = 15; b >= 1; b--) begin
       for (int k = 0; k < 16; k++) sum[k] = 7'(bwd[b][k]) + 7'(pen[b][k]);
       for (int k = 0; k < 16; k++) begin
@@ -224,12 +232,15 @@ package idm_ref_pkg;
 
     ref_correlate(sym, pri, c_re, c_im);
 
+    /* verilator unroll_disable */
     for (int p = 0; p < 2; p++) begin
+      /* verilator unroll_disable */
       for (int b = 0; b < 16; b++) begin
         ref_branch_metrics(c_re[b][p], c_im[b][p], cfg.bm_shift, block_pen);
         pen[b] = block_pen;
       end
       ref_trellis(pen, fwd, bwd);
+      /* verilator unroll_disable */
       for (int b = 0; b < 16; b++) ph[b][p] = ref_decide(fwd[b], bwd[b]);
     end
   endfunction
@@ -330,6 +341,7 @@ package idm_ref_pkg;
                                           output llr_frame_t llr);
     logic [31:0] rotated;
 
+    /* verilator unroll_disable */
     for (int n = 0; n < 1024; n++) begin
       rotated = ref_rotate(sym[n], ph[n / 64][0], ph[n / 64][1]);
       for (int d = 0; d < 4; d++)
