@@ -32,9 +32,11 @@ module idm_llr_merge (
   logic        sent;
   logic        pass_end;
   logic [7:0]  beat_count;
-  logic [9:0]  lane_fields [4];
+  logic [9:0]  held_fields [1:3];
+  logic [9:0]  taken_fields;
+  logic        compare;
   logic        mismatch;
-  logic        data_clk;
+  logic [3:0]  data_clk;
 
   // Only the beat numbered llr_next is taken, and only into a free or
   // emptying register; the slices replay whatever was not taken.
@@ -42,14 +44,23 @@ module idm_llr_merge (
   assign sent = llr_valid & llr_ready;
   assign pass_end = sent & ~llr_sof & (beat_count == 8'd255);
 
-  // lockstep compare
+  // Lockstep check
+  // Lanes 1 to 3 are registered at their slices and compared in the
+  // cycle after the load with lane 0's fields, which the output register
+  // already holds, so no slice-to-slice crossing feeds the compare tree.
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      held_fields[k] <= {lane_valid[k], lane_sof[k], lane_tag[2*k +: 2], lane_pass[2*k +: 2],
+                         lane_seq[4*k +: 4]};
+    end
+  end
+
+  assign taken_fields = {1'b1, llr_sof, llr_tag, llr_pass, llr_next - 4'd1};
+
   always_comb begin
     mismatch = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      lane_fields[k] = {lane_valid[k], lane_sof[k], lane_tag[2*k +: 2], lane_pass[2*k +: 2], lane_seq[4*k +: 4]};
-    end
     for (int k = 1; k < 4; k++) begin
-      mismatch = mismatch | (lane_fields[k] != lane_fields[0]);
+      mismatch = mismatch | (held_fields[k] != taken_fields);
     end
   end
 
@@ -59,6 +70,7 @@ module idm_llr_merge (
       llr_next <= 4'd0;
       beat_count <= 8'd0;
       pass_done <= 1'b0;
+      compare <= 1'b0;
       lockstep_error <= 1'b0;
     end else begin
       llr_valid <= load | (llr_valid & ~llr_ready);
@@ -69,7 +81,8 @@ module idm_llr_merge (
         beat_count <= llr_sof ? 8'd1 : beat_count + 8'd1;
       end
       pass_done <= pass_end;
-      lockstep_error <= load & mismatch;
+      compare <= load;
+      lockstep_error <= compare & mismatch;
     end
   end
 
@@ -88,27 +101,35 @@ module idm_llr_merge (
     end
   end
 
-  // beat data, clock gated by the load
-  idm_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
+  // beat data, clock gated by the load, one gate per lane
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    idm_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (data_clk[k])
+    );
 
-  always_ff @(posedge data_clk) begin
-    llr_data <= lane_data;
+    always_ff @(posedge data_clk[k]) begin
+      llr_data[160*k +: 160] <= lane_data[160*k +: 160];
+    end
   end
 
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
 
-  // assertions apply from the first reset on, not from a random start
-  logic checks_armed = 1'b0;
+  // Assertions apply once the reset has been held for seven cycles, so
+  // that a random start state in the reset chain cannot arm them early.
+  logic [2:0] checks_reset_cycles = 3'd0;
+  logic       checks_armed        = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      checks_reset_cycles <= 3'd0;
+    else if (checks_reset_cycles != 3'd7)
+      checks_reset_cycles <= checks_reset_cycles + 3'd1;
+    if (checks_reset_cycles == 3'd6 && !rst_n)
       checks_armed <= 1'b1;
   end
 

@@ -54,7 +54,9 @@ module idm_stage (
   logic [1:0]   pair_clk;
   logic [3:0]   beat_valid;
   logic [3:0]   beat_sof;
-  logic         odd_direct;
+  logic [3:0]   lane_frame;
+  logic [1:0]   pair_tail;
+  logic [1:0]   odd_direct;
   logic [255:0] pair0_data;
   logic [255:0] pair1_data;
 
@@ -141,10 +143,12 @@ module idm_stage (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_tail <= 1'b0;
+      pair_tail <= 2'b00;
       load_done <= 1'b0;
     end else begin
       out_valid <= read_active;
       out_tail <= out_valid & out_last;
+      pair_tail <= {2{out_valid & out_last}};
       load_done <= out_valid & out_last & out_macro;
     end
   end
@@ -152,6 +156,7 @@ module idm_stage (
   always_ff @(posedge clk) begin
     out_macro <= read_macro;
     out_frame <= read_count[0];
+    lane_frame <= {4{read_count[0]}};
     out_first <= (read_count[7:1] == 7'd0);
     out_last <= (read_count == 8'd255);
   end
@@ -183,7 +188,10 @@ module idm_stage (
     end
   end
 
-  assign odd_direct = out_frame & ~out_tail;
+  // Each load lane has its own copy of the frame and tail selects, so
+  // that no select net spans the four lanes' 512 multiplexers.
+  assign odd_direct[0] = lane_frame[1] & ~pair_tail[0];
+  assign odd_direct[1] = lane_frame[3] & ~pair_tail[1];
 
   // load data, clock gated by pair
   idm_clock_gate u_pair0_gate (
@@ -201,13 +209,13 @@ module idm_stage (
   );
 
   always_ff @(posedge pair_clk[0]) begin
-    pair0_data[127:0] <= out_frame ? hold : mem_rdata[0][127:0];
-    pair0_data[255:128] <= odd_direct ? mem_rdata[0][127:0] : hold;
+    pair0_data[127:0] <= lane_frame[0] ? hold : mem_rdata[0][127:0];
+    pair0_data[255:128] <= odd_direct[0] ? mem_rdata[0][127:0] : hold;
   end
 
   always_ff @(posedge pair_clk[1]) begin
-    pair1_data[127:0] <= out_frame ? hold : mem_rdata[1][127:0];
-    pair1_data[255:128] <= odd_direct ? mem_rdata[1][127:0] : hold;
+    pair1_data[127:0] <= lane_frame[2] ? hold : mem_rdata[1][127:0];
+    pair1_data[255:128] <= odd_direct[1] ? mem_rdata[1][127:0] : hold;
   end
 
   assign ld_data = {pair1_data, pair0_data};
@@ -216,11 +224,17 @@ module idm_stage (
   // Checks
   // ----------------------------------------------------------------
 
-  // assertions apply from the first reset on, not from a random start
-  logic checks_armed = 1'b0;
+  // Assertions apply once the reset has been held for seven cycles, so
+  // that a random start state in the reset chain cannot arm them early.
+  logic [2:0] checks_reset_cycles = 3'd0;
+  logic       checks_armed        = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      checks_reset_cycles <= 3'd0;
+    else if (checks_reset_cycles != 3'd7)
+      checks_reset_cycles <= checks_reset_cycles + 3'd1;
+    if (checks_reset_cycles == 3'd6 && !rst_n)
       checks_armed <= 1'b1;
   end
 
