@@ -189,18 +189,46 @@ puts "taps added in short rows: $added"
 # Pins
 # ------------------------------------------------------------------
 
-set edge_regions [dict create west left:* east right:* south bottom:* north top:*]
-set assigned {}
-foreach {edge patterns} $pin_sides {
+set edge_sides [dict create west left east right south bottom north top]
+
+# Port names for glob patterns and bus slices written name[low:high]
+proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern - bus low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names [get_full_name [get_ports "$bus\[$bit\]"]]
+      }
+    } else {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
     }
   }
-  set names [lsort -unique $names]
-  set assigned [concat $assigned $names]
-  set_io_pin_constraint -pin_names $names -region [dict get $edge_regions $edge]
+  return [lsort -unique $names]
+}
+
+# Stretches of an edge go first; the rest of a group takes its whole edge.
+set assigned {}
+if {[info exists pin_stretches]} {
+  foreach {edge from to patterns} $pin_stretches {
+    set names [port_names $patterns]
+    set assigned [concat $assigned $names]
+    set_io_pin_constraint -pin_names $names -region [dict get $edge_sides $edge]:$from-$to
+  }
+}
+
+foreach {edge patterns} $pin_sides {
+  set names {}
+  foreach name [port_names $patterns] {
+    if {$name ni $assigned} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] > 0} {
+    set assigned [concat $assigned $names]
+    set_io_pin_constraint -pin_names $names -region [dict get $edge_sides $edge]:*
+  }
 }
 
 set unassigned {}

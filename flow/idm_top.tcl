@@ -77,6 +77,19 @@ set pin_sides {
   south  {apb_* scan_* clk rst_n pclk presetn}
 }
 
+# Each lane's pins face the slice pins of its lane on the east edge, so
+# the lanes of the west slices cross the east slices straight, and the
+# prior controls, which reach all four slices, sit at the mouth of the
+# horizontal channel. Positions are in um from the south end.
+#   edge  from   to     ports
+set pin_stretches {
+  east  312.0  418.0  {llr_valid llr_ready llr_sof llr_tag* llr_pass* llr_data[0:319]}
+  east  234.0  312.0  {pri_data[0:255]}
+  east  186.0  234.0  {pri_valid pri_ready pri_sof pri_tag*}
+  east  106.0  186.0  {pri_data[256:511]}
+  east    2.0  106.0  {llr_data[320:639]}
+}
+
 # The clock enters at the foot of the vertical channel.
 set clock_pin [list clk south [expr {
   [lindex $partition_origin 0] + 200.0 + [lindex $partition_channel 0] / 2.0}]]
@@ -135,3 +148,19 @@ set scan_enable_port      scan_en
 # ------------------------------------------------------------------
 
 set place_density         0.60
+
+# Registers on the lanes between the east edge and the slices stand at
+# the height of the slice pin that they serve, so that every crossing of
+# an east slice is a straight run. The prior lanes of the west slices are
+# registered in the vertical channel beside their slice pins, because
+# the port side of that crossing has 320 ps of the cycle left and the
+# slice side only 357 ps less the register. Every LLR lane is registered
+# in the east column, where its port pins are.
+#   register bus            bits       columns (um)
+set pin_registers {
+  u_pri_split.lane_data     0 127    241.0 249.0
+  u_pri_split.lane_data   128 255    451.0 463.0
+  u_pri_split.lane_data   256 383    241.0 249.0
+  u_pri_split.lane_data   384 511    451.0 463.0
+  u_llr_merge.llr_data      0 639    451.0 463.0
+}
