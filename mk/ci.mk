@@ -12,7 +12,17 @@ check_placed = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def \
 cell_report = python3 scripts/cell_report.py $(2) --level $(1) \
   --approved $(LIB_DIR)/approved_cells.txt --out $(BUILD)/$(1)/reports/cells_$(3).txt
 
-.PHONY: check-placed cell-reports signoff-function signoff-early
+.PHONY: check-placed check-slack cell-reports signoff-function signoff-early
+
+# Placed setup WNS at SS within 5% of the period at each level
+PLACED_WNS_LIMIT_PS ?= -36
+check-slack: $(BUILD)/$(SLICE)/place.odb $(BUILD)/$(TOP)/place.odb
+	@status=0; \
+	 for level in $(SLICE) $(TOP); do \
+	   python3 scripts/check_slack.py $(BUILD)/$$level/reports/place.summary --level $$level \
+	     --limit-ps $(PLACED_WNS_LIMIT_PS) || status=1; \
+	 done; \
+	 exit $$status
 
 # Legal macros and cells, and every supply pin connected
 check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def
@@ -40,7 +50,7 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
-ci:: signoff-function place check-floorplan check-placed cell-reports signoff-early
+ci:: signoff-function place check-floorplan check-placed check-slack cell-reports signoff-early
 
 # ------------------------------------------------------------------
 # Picture of the placed top for the README
