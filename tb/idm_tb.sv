@@ -175,8 +175,6 @@ module idm_tb;
   int          inj_restart [GMAX][4];
   bit          inj_stray [GMAX][4];
   real         chan_phase [2];
-  real         chan_walk = 0.012;
-  real         chan_noise = 5.0;
 
   bit          trk_in_frame = 1'b0;
   int          trk_beat = 0;
@@ -296,20 +294,58 @@ module idm_tb;
   // ==================================================================
   // Channel: random 16QAM, random-walk phase per polarization, noise
   // ==================================================================
-  function automatic void gen_frame();
+  // Groups take the channel profiles in turn: nominal, fast phase walk,
+  // low SNR, and priors with many wrong signs.
+  function automatic int profile_of(input int g);
+    return g % 4;
+  endfunction
+
+  function automatic real profile_walk(input int prof);
+    case (prof)
+      1:       return 0.045;
+      2:       return 0.020;
+      default: return 0.012;
+    endcase
+  endfunction
+
+  function automatic real profile_noise(input int prof);
+    case (prof)
+      2:       return 16.0;
+      3:       return 8.0;
+      default: return 5.0;
+    endcase
+  endfunction
+
+  // wrong prior signs per thousand, for the priors of passes 1 and 2
+  function automatic int profile_wrong(input int prof, input int n);
+    case (prof)
+      2:       return (n == 0) ? 250 : 150;
+      3:       return (n == 0) ? 350 : 300;
+      default: return (n == 0) ? 120 : 40;
+    endcase
+  endfunction
+
+  // Each frame starts from its own random phase, so that the trellis of
+  // every slice meets every state and the metrics of both recursions.
+  function automatic void gen_frame(input int g);
+    real walk, noise;
+    walk = profile_walk(profile_of(g));
+    noise = profile_noise(profile_of(g));
+    chan_phase[0] = 6.2831853 * uni_sym();
+    chan_phase[1] = 6.2831853 * uni_sym();
     for (int n = 0; n < 1024; n++) begin
       logic [7:0]  bits;
       logic [31:0] word;
       bits = rnd_sym()[7:0];
       for (int p = 0; p < 2; p++) begin
         real xi, xq, c, s;
-        chan_phase[p] = chan_phase[p] + chan_walk * gauss_sym();
+        chan_phase[p] = chan_phase[p] + walk * gauss_sym();
         xi = 32.0 * gray_level(bits[4*p], bits[4*p+1]);
         xq = 32.0 * gray_level(bits[4*p+2], bits[4*p+3]);
         c = $cos(chan_phase[p]);
         s = $sin(chan_phase[p]);
-        word[16*p +: 8]   = 8'(round_sat8(xi * c - xq * s + chan_noise * gauss_sym()));
-        word[16*p+8 +: 8] = 8'(round_sat8(xi * s + xq * c + chan_noise * gauss_sym()));
+        word[16*p +: 8]   = 8'(round_sat8(xi * c - xq * s + noise * gauss_sym()));
+        word[16*p+8 +: 8] = 8'(round_sat8(xi * s + xq * c + noise * gauss_sym()));
       end
       src_frame[n] = word;
       src_frame_bits[n] = bits;
@@ -327,7 +363,7 @@ module idm_tb;
             r = int'(rnd_pri() % 1000);
             mag = (n == 0) ? 1 + int'(rnd_pri() % 5) : 3 + int'(rnd_pri() % 6);
             v = g_bits[g][k][i][j] ? -mag : mag;
-            if (r < ((n == 0) ? 120 : 40)) v = -v;
+            if (r < profile_wrong(profile_of(g), n)) v = -v;
             else if (r > 975) v = 0;
             if (v > 7) v = 7;
             if (v < -8) v = -8;
@@ -814,7 +850,7 @@ module idm_tb;
       src_restart_done = 1'b1;
       src_beat = 0;
     end
-    if (src_beat == 0) gen_frame();
+    if (src_beat == 0) gen_frame(src_group);
     for (int s = 0; s < 8; s++) begin
       d[32*s +: 32] = src_frame[8*src_beat + s];
       b[8*s +: 8] = src_frame_bits[8*src_beat + s];
@@ -1472,19 +1508,21 @@ module idm_tb;
   endtask
 
   task automatic run_cfgchange();
-    cfg_write(cfg_word(10, 3, 5));
+    // BM_SHIFT from 5 to 15, so that penalties saturate or vanish and the
+    // trellis metrics reach their normalization
+    cfg_write(cfg_word(5, 3, 5));
     xfer_idle();
     pri_delay = -1;
     src_limit = 7;
     src_on = 1'b1;
     wait_first(1, 1);
-    cfg_write(cfg_word(14, 6, 2));
+    cfg_write(cfg_word(15, 6, 2));
     wait_end(3, 1);
     cfg_write(cfg_word(7, 0, 15));
-    cfg_write(cfg_word(12, 5, 9));
+    cfg_write(cfg_word(8, 5, 9));
     xfer_idle();
     wait_done(7);
-    if (g_ncand[6] != 1 || g_cand[6][0] !== cfg_word(12, 5, 9))
+    if (g_ncand[6] != 1 || g_cand[6][0] !== cfg_word(8, 5, 9))
       fail("last group not judged against the last value written");
   endtask
 
@@ -1579,8 +1617,6 @@ module idm_tb;
     rng_sym = seed_state(seed, 1);
     rng_pri = seed_state(seed, 2);
     rng_port = seed_state(seed, 3);
-    chan_phase[0] = 6.2831853 * uni_sym();
-    chan_phase[1] = 6.2831853 * uni_sym();
     case (test)
       "workload":  max_cycles = 16000;
       "rstsweep":  max_cycles = 90000;
