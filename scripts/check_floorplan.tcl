@@ -122,8 +122,24 @@ set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %
   $utilization $cell_area $macro_area $core_area]
 if {[dict exists $target utilization]} {
   lassign [dict get $target utilization] goal tolerance
-  if {abs($utilization - $goal) > $tolerance} {
+  # A miss may land only while signoff/pending lists it under this key.
+  set key ${level}_utilization
+  set listed 0
+  if {[file exists $root/signoff/pending]} {
+    set handle [open $root/signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+      if {[lindex $line 0] eq $key} {
+        set listed 1
+      }
+    }
+    close $handle
+  }
+  if {abs($utilization - $goal) > $tolerance && $listed} {
+    puts "MISS  $message, target $goal +- $tolerance, listed in signoff/pending as $key"
+  } elseif {abs($utilization - $goal) > $tolerance} {
     fail "$message, target $goal +- $tolerance"
+  } elseif {$listed} {
+    fail "$message meets its target, but signoff/pending still lists $key"
   } else {
     pass "$message, target $goal +- $tolerance"
   }
