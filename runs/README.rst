@@ -1,0 +1,28 @@
+..
+   ------------------------------------------------------------------
+   README.rst : table of layout and sign-off runs
+   ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with its record where
+one was written. Setup figures are placement estimates at SS with ideal
+clocks, 5% derates and 21 ps uncertainty. Hold, DRC and routed overflow
+are not measured before the clock tree and routing, so those columns read
+"n/m" (not measured).
+
+====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
+Run   Commit       Level      Stage         WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Cell area   Record
+====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
+R01   48f9642      both       synthesis     n/m       n/m       n/m   n/m       n/m  see record  r01_first_synthesis
+P1    48f9642      idm_slice  placement     -55.3     -9.98     n/m   0         n/m  8,289 um2   r02_slice_placement
+P1    48f9642      idm_top    placement     -371.0    -9.23     n/m   6,169     n/m  1,927 um2   r03_top_placement
+P2    07ace22      idm_slice  placement     -24.7     -0.42     n/m   0         n/m  8,698 um2   r02_slice_placement
+P2    fd3101c      idm_top    placement     -236      -1.14     n/m   3,319     n/m  1,971 um2   r03_top_placement
+====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
+
+The top's overflow is the global-route estimate made at placement. The
+function sign-off runs (lock, design, bench, mutants) are listed in the
+README with their figures.
