@@ -369,11 +369,12 @@ idm_stores       four symbol stores, three prior stores, muxes
 idm_soft         prior-stream input register, prior-store writes,
                  correlation reads, soft symbols
 idm_corr         8 complex multiplies a cycle, block accumulation
-idm_bm           branch metrics of 16 states and 2 polarizations
+idm_bm           branch metrics of 16 states and 2 polarizations,
+                 shared by both recursions, which never overlap
 idm_trellis_fwd  32 add-compare-select, u_fwd writes via a one-word
                  buffer
-idm_trellis_bwd  u_fwd read burst, recomputed branch metrics, 32
-                 add-compare-select, one block a cycle
+idm_trellis_bwd  u_fwd read burst, branch metrics recomputed through
+                 idm_bm, 32 add-compare-select, one block a cycle
 idm_decide       sums, 16-way minimum, one phase set per slot
 idm_rotate       8 complex rotations a cycle
 idm_demap        16 four-level max-log demappers with priors
@@ -555,3 +556,21 @@ shared as 2.5% for the top and 0.5% inside a slice.
 The clock enters on the south edge at the vertical channel, rises to the
 block centre and branches along the horizontal channel to each slice's
 clock pin in the middle of its control edge.
+
+13 Sizes and margins
+====================
+
+The slice's first outline follows from its macros and cells. The eight
+macros take 11,387 um2. The placed slice (run P2) has 8,698 um2 of cells
+after the scan flops are swapped and placement repair, so 62% would need a
+core of 32,400 um2 (180 x 180 um). The clock tree, hold buffers and the
+repair after the tree typically add 7 to 10 points of utilization, and the
+two stacked symbol stores with a tap channel between them need 186 um of
+height. The 200 x 200 um outline of the plan therefore stays until RTL
+freeze, when it is set from the area after scan stitching, hold buffers
+and the tree.
+
+The timing margins used at each level boundary are half a period on each
+side (357 ps), because every slice port is registered next to its pin and
+the top registers the other end. The chains need the top to hold a third
+of a slice's flops: the slice has 9,168 and the top 2,345, against 3,056.
