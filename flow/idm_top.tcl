@@ -151,16 +151,33 @@ set place_density         0.60
 
 # Registers on the lanes between the east edge and the slices stand at
 # the height of the slice pin that they serve, so that every crossing of
-# an east slice is a straight run. The prior lanes of the west slices are
-# registered in the vertical channel beside their slice pins, because
-# the port side of that crossing has 320 ps of the cycle left and the
-# slice side only 357 ps less the register. Every LLR lane is registered
-# in the east column, where its port pins are.
+# an east slice is a straight run. Every LLR lane is registered in the
+# east column, where its port pins are. The load registers stand in the
+# west column beside the staging macros, because the macro's 218 ps
+# access leaves the read side less of the cycle than the slice side.
 #   register bus            bits       columns (um)
 set pin_registers {
-  u_pri_split.lane_data     0 127    241.0 249.0
   u_pri_split.lane_data   128 255    451.0 463.0
-  u_pri_split.lane_data   256 383    241.0 249.0
   u_pri_split.lane_data   384 511    451.0 463.0
   u_llr_merge.llr_data      0 639    451.0 463.0
+  u_stage.pair0_data        0 255     20.0  39.5
+  u_stage.pair1_data        0 255     20.0  39.5
+}
+
+# The prior lanes of the west slices run through the horizontal channel
+# and are registered where they turn into the vertical one: the port
+# side has 320 ps of the cycle left and the slice side 357 ps less the
+# register.
+#   register bus            bits       columns (um)   height (um)
+set turn_registers {
+  u_pri_split.lane_data     0 127    241.0 249.0    210.0
+  u_pri_split.lane_data   256 383    241.0 249.0    210.0
+}
+
+# The prior stream checks read the port controls and feed all four
+# slices, so their registers stand in the east column at the mouth of
+# the horizontal channel, beside the control pins.
+#   registers                          columns (um)   height (um)
+set corner_registers {
+  {^u_pri_split\.(?!lane_data)}       451.0 463.0    210.0
 }

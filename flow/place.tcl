@@ -13,44 +13,123 @@ set_layers
 # Registers at partition pins
 # ------------------------------------------------------------------
 
-# The partition pin that a register bit drives or is driven by
-proc partition_pin_y {inst} {
+# The partition pin on a net, or on the net behind one buffer or
+# inverter, as {inst pin}
+proc partition_pin_on {net} {
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] isBlock]} {
+      return $other
+    }
+  }
+  return {}
+}
+
+# Scan pins are skipped: scan_en reaches every partition, and SI is tied
+# to the output until the chains are stitched.
+proc partition_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL" || [$mterm getName] in {SE SI}} {
+      continue
+    }
+    set pin [partition_pin_on $net]
+    if {$pin ne {}} {
+      return $pin
+    }
+    if {![$iterm isOutputSignal]} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] isBlock]} {
-        return [microns [[$other getBBox] yCenter]]
+      set cell [$other getInst]
+      if {$cell ne $inst && [$other isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set pin [partition_pin_on [$output getNet]]
+            if {$pin ne {}} {
+              return $pin
+            }
+          }
+        }
       }
     }
   }
   error "[$inst getName] reaches no partition pin"
 }
 
-# Each bit takes the first free sites of the row at its pin's height
-# within its columns, or of the nearest row with room. The bits are held
-# there through global placement and legalized with the rest after it.
-set held {}
-if {[info exists pin_registers]} {
-  set rows {}
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    lappend rows [list [microns [$box yMin]] [microns [$box xMin]] [microns [$box xMax]] \
-      [$row getOrient] [microns [[$row getSite] getWidth]]]
-  }
-  set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
-  set taken [dict create]
-  foreach inst [[block] getInsts] {
-    if {[$inst isFixed]} {
-      set box [$inst getBBox]
-      for {set y [$box yMin]} {$y < [$box yMax]} {incr y [dbu $row_height]} {
-        dict lappend taken [format %.3f [microns $y]] [list [microns [$box xMin]] [microns [$box xMax]]]
-      }
+proc partition_pin_y {inst} {
+  return [microns [[[partition_pin_of $inst] getBBox] yCenter]]
+}
+
+set rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  lappend rows [list [microns [$box yMin]] [microns [$box xMin]] [microns [$box xMax]] \
+    [$row getOrient] [microns [[$row getSite] getWidth]]]
+}
+set rows [lsort -real -index 0 $rows]
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+set taken [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [dbu $row_height]} {
+      dict lappend taken [format %.3f [microns $y]] [list [microns [$box xMin]] [microns [$box xMax]]]
     }
   }
+}
 
+# Holds a cell on the first free sites of the row at a height within
+# columns, or of the nearest row with room, through global placement.
+set held {}
+proc hold_at {inst y x_low x_high} {
+  global rows row_height taken held
+  set column {}
+  foreach row $rows {
+    if {[lindex $row 2] > $x_low && [lindex $row 1] < $x_high} {
+      lappend column $row
+    }
+  }
+  set width [microns [[$inst getMaster] getWidth]]
+  set near 0
+  while {$near < [llength $column] - 1 && [lindex $column [expr {$near + 1}] 0] <= $y - $row_height / 2.0} {
+    incr near
+  }
+  for {set step 0} {$step < 2 * [llength $column]} {incr step} {
+    set index [expr {$step % 2 ? $near - ($step + 1) / 2 : $near + $step / 2}]
+    if {$index < 0 || $index >= [llength $column]} {
+      continue
+    }
+    lassign [lindex $column $index] row_y row_x1 row_x2 orient site_width
+    set key [format %.3f $row_y]
+    set used [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
+    set right [expr {min($x_high, $row_x2)}]
+    set x [expr {$row_x1 + ceil((max($x_low, $row_x1) - $row_x1) / $site_width - 1e-6) * $site_width}]
+    while {$x + $width <= $right} {
+      set clash {}
+      foreach span $used {
+        if {$x < [lindex $span 1] - 1e-4 && $x + $width > [lindex $span 0] + 1e-4} {
+          set clash $span
+          break
+        }
+      }
+      if {$clash eq {}} {
+        break
+      }
+      set x [expr {$row_x1 + ceil(([lindex $clash 1] - $row_x1) / $site_width - 1e-6) * $site_width}]
+    }
+    if {$x + $width <= $right} {
+      place_inst -name [$inst getName] -location [list $x $row_y] -orientation $orient -status FIRM
+      dict lappend taken $key [list $x [expr {$x + $width}]]
+      lappend held $inst
+      return
+    }
+  }
+  error "no room for [$inst getName] in columns $x_low to $x_high"
+}
+
+# Each bit stands at the height of its pin within its columns.
+if {[info exists pin_registers]} {
   foreach {bus low high x_low x_high} $pin_registers {
     set pattern "^[string map {. \\.} $bus]"
     append pattern {\\?\[(\d+)\\?\]}
@@ -63,56 +142,45 @@ if {[info exists pin_registers]} {
     if {[llength $bits] != $high - $low + 1} {
       error "found [llength $bits] bits of $bus\[$high:$low\]"
     }
-    set column {}
-    foreach row [lsort -real -index 0 $rows] {
-      if {[lindex $row 2] > $x_low && [lindex $row 1] < $x_high} {
-        lappend column $row
-      }
-    }
     foreach item [lsort -real -index 0 $bits] {
-      lassign $item pin_y inst
-      set width [microns [[$inst getMaster] getWidth]]
-      set near 0
-      while {$near < [llength $column] - 1 && [lindex $column [expr {$near + 1}] 0] <= $pin_y - $row_height / 2.0} {
-        incr near
-      }
-      set placed 0
-      for {set step 0} {$step < 2 * [llength $column] && !$placed} {incr step} {
-        set index [expr {$step % 2 ? $near - ($step + 1) / 2 : $near + $step / 2}]
-        if {$index < 0 || $index >= [llength $column]} {
-          continue
-        }
-        lassign [lindex $column $index] row_y row_x1 row_x2 orient site_width
-        set key [format %.3f $row_y]
-        set used [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
-        set right [expr {min($x_high, $row_x2)}]
-        set x [expr {$row_x1 + ceil((max($x_low, $row_x1) - $row_x1) / $site_width - 1e-6) * $site_width}]
-        while {$x + $width <= $right} {
-          set clash {}
-          foreach span $used {
-            if {$x < [lindex $span 1] - 1e-4 && $x + $width > [lindex $span 0] + 1e-4} {
-              set clash $span
-              break
-            }
-          }
-          if {$clash eq {}} {
-            break
-          }
-          set x [expr {$row_x1 + ceil(([lindex $clash 1] - $row_x1) / $site_width - 1e-6) * $site_width}]
-        }
-        if {$x + $width <= $right} {
-          place_inst -name [$inst getName] -location [list $x $row_y] -orientation $orient -status FIRM
-          dict lappend taken $key [list $x [expr {$x + $width}]]
-          lappend held $inst
-          set placed 1
-        }
-      }
-      if {!$placed} {
-        error "no room for [$inst getName] in columns $x_low to $x_high"
-      }
+      hold_at [lindex $item 1] [lindex $item 0] $x_low $x_high
     }
   }
   puts "registers held at partition pins: [llength $held]"
+}
+
+# Registers of lanes that turn a corner stand at the turn.
+if {[info exists turn_registers]} {
+  foreach {bus low high x_low x_high y} $turn_registers {
+    set pattern "^[string map {. \\.} $bus]"
+    append pattern {\\?\[(\d+)\\?\]}
+    set count 0
+    foreach inst [[block] getInsts] {
+      if {[regexp -- $pattern [$inst getName] - bit] && $bit >= $low && $bit <= $high} {
+        hold_at $inst $y $x_low $x_high
+        incr count
+      }
+    }
+    if {$count != $high - $low + 1} {
+      error "found $count bits of $bus\[$high:$low\]"
+    }
+  }
+}
+
+# Control registers by name
+if {[info exists corner_registers]} {
+  foreach {pattern x_low x_high y} $corner_registers {
+    set count 0
+    foreach inst [[block] getInsts] {
+      if {[regexp -- $pattern [$inst getName]] && [[$inst getMaster] isSequential] && ![$inst isFixed]} {
+        hold_at $inst $y $x_low $x_high
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no register matches $pattern"
+    }
+  }
 }
 
 # ------------------------------------------------------------------

@@ -32,7 +32,7 @@ module idm_llr_merge (
   logic        sent;
   logic        pass_end;
   logic [7:0]  beat_count;
-  logic [9:0]  held_fields [1:3];
+  logic [9:0]  held_fields [4];
   logic [9:0]  taken_fields;
   logic        compare;
   logic        mismatch;
@@ -40,16 +40,19 @@ module idm_llr_merge (
 
   // Only the beat numbered llr_next is taken, and only into a free or
   // emptying register; the slices replay whatever was not taken.
-  assign load = lane_valid[0] & (lane_seq[3:0] == llr_next) & (~llr_valid | llr_ready);
+  // Lane 1 decides, because its slice pins face the east column; lane 0
+  // comes from across the east slice, too late for the load enable, and
+  // its valid and sequence fields are checked like those of every lane.
+  assign load = lane_valid[1] & (lane_seq[7:4] == llr_next) & (~llr_valid | llr_ready);
   assign sent = llr_valid & llr_ready;
   assign pass_end = sent & ~llr_sof & (beat_count == 8'd255);
 
   // Lockstep check
-  // Lanes 1 to 3 are registered at their slices and compared in the
-  // cycle after the load with lane 0's fields, which the output register
-  // already holds, so no slice-to-slice crossing feeds the compare tree.
+  // Every lane is registered at its slice and compared in the cycle after
+  // the load with the fields that the output register already holds, so
+  // no slice-to-slice crossing feeds the compare tree.
   always_ff @(posedge clk) begin
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
       held_fields[k] <= {lane_valid[k], lane_sof[k], lane_tag[2*k +: 2], lane_pass[2*k +: 2],
                          lane_seq[4*k +: 4]};
     end
@@ -59,7 +62,7 @@ module idm_llr_merge (
 
   always_comb begin
     mismatch = 1'b0;
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
       mismatch = mismatch | (held_fields[k] != taken_fields);
     end
   end
