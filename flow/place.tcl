@@ -195,6 +195,10 @@ foreach inst $held {
 estimate_parasitics -placement
 repair_design
 
+# Long crossings around the slices need repeaters sized for timing, not
+# only for slew and capacitance.
+repair_timing -setup
+
 detailed_placement
 check_placement -verbose
 global_connect
