@@ -573,4 +573,4 @@ and the tree.
 The timing margins used at each level boundary are half a period on each
 side (357 ps), because every slice port is registered next to its pin and
 the top registers the other end. The chains need the top to hold a third
-of a slice's flops: the slice has 9,168 and the top 2,345, against 3,056.
+of a slice's flops: the slice has 9,168 and the top 2,355, against 3,056.

@@ -21,6 +21,8 @@ P1    48f9642      idm_slice  placement     -55.3     -9.98     n/m   0         
 P1    48f9642      idm_top    placement     -371.0    -9.23     n/m   6,169     n/m  1,927 um2   r03_top_placement
 P2    07ace22      idm_slice  placement     -24.7     -0.42     n/m   0         n/m  8,698 um2   r02_slice_placement
 P2    fd3101c      idm_top    placement     -236      -1.14     n/m   3,319     n/m  1,971 um2   r03_top_placement
+P3    f0ec1c3      idm_slice  placement     +7.6      0         n/m   0         n/m  8,701 um2   r04_placement_closure
+P3    f0ec1c3      idm_top    placement     +45.8     0         n/m   382       n/m  1,781 um2   r04_placement_closure
 ====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
 
 The top's overflow is the global-route estimate made at placement. The
