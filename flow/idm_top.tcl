@@ -142,6 +142,11 @@ set pdn_macro_grids {
 # ------------------------------------------------------------------
 
 set scan_enable_port      scan_en
+set scan_chains           8
+
+# Registers that may end a clock's run within a chain. Their paths into
+# the other clock are bounded by the crossing constraints.
+set scan_clock_exits      {*.sts_data* *.xfer_cfg* *.xfer_flush*}
 
 # ------------------------------------------------------------------
 # Placement

@@ -192,6 +192,8 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+source $flow_dir/stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 

@@ -65,7 +65,7 @@ inputs_floorplan = $(TECH_LEF) $(call lefs,$(1)) $(call libs,$(1),$(FLOW_CORNER)
 inputs_pdn       = $(BUILD)/$(1)/floorplan.odb
 inputs_scan      = $(BUILD)/$(1)/pdn.odb
 inputs_place     = $(BUILD)/$(1)/scan.odb $(call libs,$(1),$(FLOW_CORNER)) \
-                   $(call sdc_files,$(SDC_$(1)))
+                   $(call sdc_files,$(SDC_$(1))) flow/stitch.tcl
 inputs_abstract  = $(BUILD)/$(1)/place.odb
 $(foreach corner,$(VIEW_CORNERS),$(eval inputs_model_$(corner) = \
   $$(BUILD)/$$(1)/place.odb $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
