@@ -21,12 +21,12 @@ sdc  = ["constraints/idm_top/func.sdc"]
 name = "shift"
 sdc  = ["constraints/idm_top/shift.sdc"]
 
-# scan ports carry no function in func; they keep 40% of the period
+# scan ports carry no function in func and take a token 1% share there
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.285]
-output_ns = [0.0, 0.285]
+input_ns  = [0.0, 0.00714]
+output_ns = [0.0, 0.00714]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

@@ -4,6 +4,7 @@
 
 set constraint_dir [file dirname [info script]]
 set clk_period     714
+set scan_share     0.01
 
 source $constraint_dir/clocks.sdc
 

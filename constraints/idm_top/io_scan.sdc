@@ -2,10 +2,11 @@
 # io_scan.sdc : scan enable and chains, south edge
 # ------------------------------------------------------------------
 
-# The tester takes 4 ns of the 10 ns shift cycle. In functional mode
-# and in the flow the same share of the core period is used, so the
-# chain ends are placed and buffered for shift at the faster clock.
-set scan_delay [expr {0.4 * $clk_period}]
+# The tester takes 4 ns of the 10 ns shift cycle (scan_share 0.4). In
+# mode func the chain ports carry no data, so they take a token 1% of
+# the period (scan_share 0.01), and a slice's chain end has nearly the
+# whole core period to reach the south edge.
+set scan_delay [expr {$scan_share * $clk_period}]
 
 # Scan enable and chain inputs
 set_input_delay {*}$clk_arrival -max $scan_delay [get_ports {scan_en scan_in*}]

@@ -4,6 +4,7 @@
 
 set constraint_dir [file dirname [info script]]
 set clk_period     10000
+set scan_share     0.4
 
 source $constraint_dir/clocks.sdc
 
