@@ -85,8 +85,8 @@ stated. No requirement was eased. The last column names the bench run
      - A flop budget per level (top = slice / 3), no LLR receive stage at
        the top, stall buffers in the slices. A spread that cannot be met
        without adding logic is a listed miss with its figures.
-     - flop counts at first synthesis (runs/), chain lengths from the
-       stitched netlists of both levels (next layout pass).
+     - flop counts at first synthesis and chain lengths of the stitched
+       placements (runs/ R01 and R05): 23% spread, a listed miss.
    * - 8
      - Single-point bump feeds one per 50 um at about 1.6 W/mm2 gave
        2.7% drop against a 2% top share.

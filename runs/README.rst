@@ -23,6 +23,8 @@ P2    07ace22      idm_slice  placement     -24.7     -0.42     n/m   0         
 P2    fd3101c      idm_top    placement     -236      -1.14     n/m   3,319     n/m  1,971 um2   r03_top_placement
 P3    f0ec1c3      idm_slice  placement     +7.6      0         n/m   0         n/m  8,701 um2   r04_placement_closure
 P3    f0ec1c3      idm_top    placement     +45.8     0         n/m   382       n/m  1,781 um2   r04_placement_closure
+P4    72aef32      idm_slice  place, chains +6.1      0         n/m   0         n/m  8,689 um2   r05_scan_stitching
+P4    72aef32      idm_top    place, chains +50.1     0         n/m   227       n/m  1,819 um2   r05_scan_stitching
 ====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
 
 The top's overflow is the global-route estimate made at placement. The
