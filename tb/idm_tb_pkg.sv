@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// idm_tb_pkg.sv : testbench constants and stimulus helpers
+// idm_tb_pkg.sv : testbench constants and stimulus functions
 // ------------------------------------------------------------------
 package idm_tb_pkg;
 
@@ -57,7 +57,7 @@ package idm_tb_pkg;
   endfunction
 
   // ==================================================================
-  // Field helpers
+  // Field access
   // ==================================================================
   function automatic int cfg_bm_shift(input logic [31:0] v);
     return int'(v[3:0]);
