@@ -28,10 +28,58 @@ proc read_timing {} {
   }
 }
 
+# Slow and fast corners, for stages that repair hold
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # SDC and wire values for a linked design
-proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+proc read_constraints {{sdc {}}} {
+  if {$sdc eq {}} {
+    set sdc $::env(FLOW_SDC)
+  }
+  read_sdc $sdc
   source $::env(FLOW_PLATFORM)/setRC.tcl
+  flow_hook constraints
+}
+
+# Shift-mode hold on the chains. Functional ends are left to mode func,
+# whose repair has already run: here they would be padded against the
+# shift constraints and cost setup in func.
+proc repair_shift_hold {margin parasitics} {
+  read_constraints $::env(FLOW_SHIFT_SDC)
+  estimate_parasitics $parasitics
+  set functional {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend functional $pin
+    }
+  }
+  set_false_path -hold -to $functional
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $functional
+  unset_path_exceptions -hold -to [all_outputs]
+  read_constraints
+  estimate_parasitics $parasitics
+}
+
+# Tool-specific steps, kept apart from the flow: FLOW_HOOKS names a
+# folder whose NAME.tcl, where present, is sourced at the hook NAME.
+proc flow_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne {}} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+      puts "hook $name: $file"
+      uplevel #0 [list source $file]
+    }
+  }
 }
 
 # needs the tracks of the floorplan

@@ -16,7 +16,9 @@ set utilization_tolerance 4.0
 # at least 14 um between two halos, because shorter pieces get no tap.
 set macro_halo            {2.16 1.08}
 set column_channel        18.36
-set column_gap            0.0
+# Stacked stores keep ten M4 tracks apart: pins at a store's bottom edge
+# are otherwise too close to the store below for the spacing rule.
+set column_gap            0.48
 
 # M4 pitch: a store's origin on it keeps its pins on tracks
 set macro_pitch_y         0.048
@@ -120,6 +122,7 @@ set pdn_macro_grids {
 # ------------------------------------------------------------------
 
 set scan_enable_port      scan_en
+set lockup_latch_cell     DLLx1_ASAP7_75t_R
 set scan_chains           24
 
 # ------------------------------------------------------------------
@@ -132,5 +135,36 @@ set place_density         0.70
 # Views for the top
 # ------------------------------------------------------------------
 
-set view_stage            place
+set view_stage            route
 set abstract_closed_layers {M1 M2 M3 M4 M5}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Stores join the register tree at a leaf once it is built.
+set tree_late_macros      {fakeram_256x128 fakeram7_64x256}
+set macro_clock_pin       clk
+
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffer_pattern  BUFx*
+set clock_max_skew        25
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set setup_margin          5
+set hold_margin           4
+
+# ------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------
+
+set route_adjustments     {M2-M3 0.30 M4-M6 0.10}
+# Fillers of every threshold flavour, since each row piece takes the
+# implant of the cells beside it
+set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells        [concat TAPCELL_ASAP7_75t_R $filler_cells]

@@ -14,7 +14,7 @@ set core_margin           1.08
 
 set macro_halo            {2.16 1.08}
 set column_channel        0.0
-set column_gap            0.0
+set column_gap            0.48
 set macro_pitch_y         0.048
 
 # Staging stores in the west column, mirrored so that their pins face the
@@ -142,6 +142,7 @@ set pdn_macro_grids {
 # ------------------------------------------------------------------
 
 set scan_enable_port      scan_en
+set lockup_latch_cell     DLLx1_ASAP7_75t_R
 set scan_chains           8
 
 # Registers that may end a clock's run within a chain. Their paths into
@@ -186,3 +187,34 @@ set turn_registers {
 set corner_registers {
   {^u_pri_split\.(?!lane_data)}       451.0 463.0    210.0
 }
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Stores join the register tree at a leaf once it is built.
+set tree_late_macros      {fakeram7_256x256}
+set macro_clock_pin       clk
+
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffer_pattern  BUFx*
+set clock_max_skew        25
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set setup_margin          5
+set hold_margin           4
+
+# ------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------
+
+set route_adjustments     {M2-M3 0.30 M4-M7 0.10}
+# Fillers of every threshold flavour, since each row piece takes the
+# implant of the cells beside it
+set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells        [concat TAPCELL_ASAP7_75t_R $filler_cells]

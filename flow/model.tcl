@@ -23,6 +23,10 @@ if {$view_stage eq "place"} {
 
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set_layers
-estimate_parasitics -placement
+if {$view_stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $build_dir/final.spef
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level \
   $view_dir/${level}_$corner.lib

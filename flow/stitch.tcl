@@ -80,6 +80,16 @@ proc ends_badly {inst} {
 # Chain check
 # ------------------------------------------------------------------
 
+# The lockup latch that a chain net feeds, if any
+proc lockup_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # Walks chain from scan_in to scan_out and returns its flops in order.
 # Fails on a fork, a loop, a break or a bad last flop.
 proc trace_chain {index} {
@@ -97,7 +107,12 @@ proc trace_chain {index} {
       error "chain $index forks at net [$net getName]"
     }
     if {[llength $next] == 0} {
-      break
+      set latch [lockup_on $net]
+      if {$latch eq {}} {
+        break
+      }
+      set net [[$latch findITerm Q] getNet]
+      continue
     }
     set inst [lindex $next 0]
     if {[dict exists $seen [$inst getName]]} {
@@ -386,14 +401,45 @@ set pieces [lsort -real -index 0 $pieces]
 # Stitch
 # ------------------------------------------------------------------
 
+# A chain that changes clock passes a latch that is open while the
+# launching clock is low. The next flop then captures, at the same edge
+# of its own clock, the value launched a cycle earlier, whatever the skew
+# between the two clocks.
+set lockup_master [[ord::get_db] findMaster $lockup_latch_cell]
+if {$lockup_master eq "NULL"} {
+  error "no lockup latch cell $lockup_latch_cell"
+}
+set lockups {}
+proc lockup_latch {launch data capture} {
+  global lockup_master lockups
+  set name "scan_lockup_[llength $lockups]"
+  set latch [odb::dbInst_create [block] $lockup_master $name]
+  lassign [$capture getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set output [odb::dbNet_create [block] "${name}_q"]
+  [$latch findITerm Q] connect $output
+  lappend lockups $latch
+  return $output
+}
+
 # A port output was driven by a buffer from a tie cell, which now takes
 # the last flop's QN. Tie cells left without loads are removed.
 set ties {}
 foreach port $ports piece $pieces {
   set index [lindex $port 1]
   set previous [port_net "scan_in\[$index\]"]
+  set previous_inst {}
+  set previous_clock {}
   foreach item [lindex $piece 1] {
-    set inst [lindex $item 0]
+    lassign $item inst clock
+    if {$previous_inst ne {} && $clock ne $previous_clock} {
+      set previous [lockup_latch $previous_inst $previous $inst]
+    }
+    set previous_inst $inst
+    set previous_clock $clock
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -468,8 +514,6 @@ foreach chain $chains {
     }
     set previous $inst
   }
-  # A chain that changes clock needs a lockup latch at each change,
-  # which this script does not insert.
   incr crossings [expr {[llength $clocks] - 1}]
   set length [llength $chain]
   set shortest [expr {min($shortest, $length)}]
@@ -480,7 +524,7 @@ foreach chain $chains {
 }
 if {[llength $changes] > 0} {
   puts $file ""
-  puts $file "Clock changes, each needing a lockup latch:"
+  puts $file "Clock changes, each through a lockup latch clocked by the first clock:"
   puts $file [format "%-6s %-50s %-6s %-50s %s" chain from clock to clock]
   foreach change $changes {
     puts $file [format "%-6s %-50s %-6s %-50s %s" {*}$change]
@@ -490,6 +534,10 @@ puts $file ""
 puts $file "SI takes the previous flop's QN, so the data inverts at every flop."
 close $file
 
+if {[llength $lockups] != $crossings} {
+  error "$crossings clock changes in the chains but [llength $lockups] lockup latches"
+}
+
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
 set figures [dict create chains $chain_count flops $total]
 dict for {clock members} $domains {
@@ -497,4 +545,4 @@ dict for {clock members} $domains {
 }
 write_summary stitch [dict merge $figures [dict create \
   shortest $shortest longest $longest spread_pct $spread \
-  clock_changes $crossings exits_used [llength $exits_used] ties_removed $ties_removed port_edge $port_edge]]
+  clock_changes $crossings lockup_latches [llength $lockups] exits_used [llength $exits_used] ties_removed $ties_removed port_edge $port_edge]]

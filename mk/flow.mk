@@ -37,6 +37,8 @@ NETLIST_$(SLICE)  ?= $(BUILD)/$(SLICE)/synth/$(SLICE).v
 NETLIST_$(TOP)    ?= $(BUILD)/$(TOP)/synth/$(TOP).v
 SDC_$(SLICE)      ?= constraints/$(SLICE)/flow.sdc
 SDC_$(TOP)        ?= constraints/$(TOP)/flow.sdc
+SHIFT_SDC_$(SLICE) ?= constraints/$(SLICE)/shift.sdc
+SHIFT_SDC_$(TOP)   ?= constraints/$(TOP)/shift.sdc
 VIEW_SDC_$(SLICE) ?= constraints/$(SLICE)/view.sdc
 
 # The slice is a hardened block at the top: its abstract, and a timing
@@ -59,6 +61,10 @@ sdc_files = $(wildcard $(dir $(1))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
 # Stage inputs
 # ------------------------------------------------------------------
 
+# Tool-specific hook scripts, sourced by the stages where present
+FLOW_HOOKS ?=
+hook_files  = $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
+
 # $(inputs_STAGE) with $(1) the level
 inputs_floorplan = $(TECH_LEF) $(call lefs,$(1)) $(call libs,$(1),$(FLOW_CORNER)) \
                    $(NETLIST_$(1)) $(call sdc_files,$(SDC_$(1)))
@@ -66,15 +72,21 @@ inputs_pdn       = $(BUILD)/$(1)/floorplan.odb
 inputs_scan      = $(BUILD)/$(1)/pdn.odb
 inputs_place     = $(BUILD)/$(1)/scan.odb $(call libs,$(1),$(FLOW_CORNER)) \
                    $(call sdc_files,$(SDC_$(1))) flow/stitch.tcl
-inputs_abstract  = $(BUILD)/$(1)/place.odb
+inputs_cts       = $(BUILD)/$(1)/place.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
+                   $(call sdc_files,$(SDC_$(1))) $(hook_files)
+inputs_route     = $(BUILD)/$(1)/cts.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
+                   $(call sdc_files,$(SDC_$(1))) $(hook_files)
+inputs_abstract  = $(BUILD)/$(1)/route.odb
 $(foreach corner,$(VIEW_CORNERS),$(eval inputs_model_$(corner) = \
-  $$(BUILD)/$$(1)/place.odb $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
+  $$(BUILD)/$$(1)/route.odb $$(BUILD)/$$(1)/final.spef $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
 
 # $(call flow_env,LEVEL,CORNER)
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
   FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_TECH_LEF=$(TECH_LEF) \
   FLOW_LEFS="$(call lefs,$(1))" FLOW_LIBS="$(call libs,$(1),$(2))" FLOW_CORNER=$(2) \
-  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) FLOW_VIEW_SDC=$(VIEW_SDC_$(1))
+  FLOW_FAST_LIBS="$(call libs,$(1),FF)" FLOW_HOOKS=$(FLOW_HOOKS) \
+  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) FLOW_SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+  FLOW_VIEW_SDC=$(VIEW_SDC_$(1))
 
 # ------------------------------------------------------------------
 # Stage rules
@@ -111,7 +123,10 @@ $(foreach level,$(SLICE) $(TOP),\
   $(eval $(call stage,$(level),floorplan,$(BUILD)/$(level)/floorplan.odb,floorplan,$(FLOW_CORNER)))\
   $(eval $(call stage,$(level),pdn,$(BUILD)/$(level)/pdn.odb,pdn,$(FLOW_CORNER)))\
   $(eval $(call stage,$(level),scan,$(BUILD)/$(level)/scan.odb,scan,$(FLOW_CORNER)))\
-  $(eval $(call stage,$(level),place,$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.def,place,$(FLOW_CORNER))))
+  $(eval $(call stage,$(level),place,$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.def,place,$(FLOW_CORNER)))\
+  $(eval $(call stage,$(level),cts,$(BUILD)/$(level)/cts.odb,cts,$(FLOW_CORNER)))\
+  $(eval $(call stage,$(level),route,$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/final.def \
+    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef,route,$(FLOW_CORNER))))
 
 # Each timing model is written in a session of its own corner: with
 # several corners loaded, every model would take the slow clock-to-output.
@@ -123,22 +138,30 @@ $(foreach corner,$(VIEW_CORNERS),\
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: slice-floorplan slice-pdn slice-scan slice-place slice-views
-.PHONY: top-floorplan top-pdn top-scan top-place
-.PHONY: floorplan place check-floorplan FORCE
+.PHONY: slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-gds slice-views
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-gds
+.PHONY: floorplan place route gds check-floorplan FORCE
 
 slice-floorplan: $(BUILD)/$(SLICE)/floorplan.odb
 slice-pdn:       $(BUILD)/$(SLICE)/pdn.odb
 slice-scan:      $(BUILD)/$(SLICE)/scan.odb
 slice-place:     $(BUILD)/$(SLICE)/place.odb
+slice-cts:       $(BUILD)/$(SLICE)/cts.odb
+slice-route:     $(BUILD)/$(SLICE)/route.odb
+slice-gds:       $(BUILD)/$(SLICE)/final.gds
 slice-views:     $(SLICE_VIEWS)
 top-floorplan:   $(BUILD)/$(TOP)/floorplan.odb
 top-pdn:         $(BUILD)/$(TOP)/pdn.odb
 top-scan:        $(BUILD)/$(TOP)/scan.odb
 top-place:       $(BUILD)/$(TOP)/place.odb
+top-cts:         $(BUILD)/$(TOP)/cts.odb
+top-route:       $(BUILD)/$(TOP)/route.odb
+top-gds:         $(BUILD)/$(TOP)/final.gds
 
 floorplan: slice-floorplan top-floorplan
-place: slice-place slice-views top-place
+place: slice-place top-place
+route: slice-route slice-views top-route
+gds: slice-gds top-gds
 
 FORCE:
 
@@ -157,3 +180,30 @@ check-floorplan: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_L
 	 $(call check_floorplan,$(SLICE)) || status=1; \
 	 $(call check_floorplan,$(TOP)) || status=1; \
 	 exit $$status
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The cells' layouts are merged into the routed DEF. The stores have no
+# layout; the slice's own GDS goes into the top's.
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+gds_cells = $(CELL_GDS) $(if $(filter $(TOP),$(1)),$(BUILD)/$(SLICE)/final.gds)
+
+define gds_rule
+$(BUILD)/$(1)/stamps/gds.sha256: $(BUILD)/$(1)/final.def $(TECH_LEF) $(call lefs,$(1)) $(call gds_cells,$(1)) \
+		scripts/def2gds.py FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha256
+	@echo "$(1) gds"
+	$(PYTHON_GDS) scripts/def2gds.py --def $(BUILD)/$(1)/final.def --tech-lef $(TECH_LEF) \
+	  $$(foreach lef,$(call lefs,$(1)),--lef $$(lef)) $$(foreach gds,$(call gds_cells,$(1)),--gds $$(gds)) \
+	  --layer-map $(LAYER_MAP) --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+PYTHON_GDS ?= $(or $(PYTHON_EXE),python3)
+$(foreach level,$(SLICE) $(TOP),$(eval $(call gds_rule,$(level))))

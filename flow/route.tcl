@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------
+# route.tcl : global and detailed routing, fill and extraction
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage cts
+read_corners
+read_constraints
+set_layers
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin -global_routing
+
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 100 -verbose
+save_stage grt
+
+estimate_parasitics -global_routing
+set grt_figures [dict create \
+  grt_setup_wns_ps [expr {min(0.0, [sta::worst_slack -max])}] \
+  grt_hold_wns_ps  [expr {min(0.0, [sta::worst_slack -min])}]]
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+flow_hook routed
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+save_stage route
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  > $report_dir/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack \
+  > $report_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/route_electrical.rpt
+report_clock_skew > $report_dir/route_skew.rpt
+
+# Rules checked again on the filled layout
+drt::check_drc -output_file $report_dir/final_drc.rpt
+if {![file exists $report_dir/final_drc.rpt]} {
+  error "the rule check wrote no report"
+}
+set file [open $report_dir/final_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+
+set figures [dict merge $grt_figures [dict create \
+  setup_wns_ps [expr {min(0.0, [sta::worst_slack -max])}] \
+  setup_tns_ps [sta::total_negative_slack -max] \
+  hold_wns_ps  [expr {min(0.0, [sta::worst_slack -min])}] \
+  router_violations $violations]]
+write_summary route [dict merge $figures [utilization]]
