@@ -9,6 +9,9 @@ PNR     := laypnr
 SIM     := poppy
 EQUIV   := eqcheck
 
+# Tool-specific steps sourced by the layout stages
+FLOW_HOOKS := tools/hooks
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
