@@ -14,6 +14,10 @@ The plan was reviewed against the requirements before design work. Each
 finding below was shown with a failing case, and the plan was changed as
 stated. No requirement was eased. The last column names the bench run
 (tb/README.rst) or the layout run (runs/) that covers the finding.
+Findings 10 to 13 come from a second reading of the plan, made after the
+specification was written. Where the specification had already settled
+the case, the fix names its section and the run shows that the RTL
+follows it.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +107,55 @@ stated. No requirement was eased. The last column names the bench run
      - A first outline of 200 x 200 um, set from the area after scan and
        hold buffers at RTL freeze.
      - utilization at placement (runs/) and on the routed slice.
+   * - 10
+     - With no LLR receive stage at the top, llr_ready falls while the
+       llr output register holds beat 10 and the slice outputs hold
+       beat 11. Beat 11 has no register to enter, and the slice, which
+       sees the stall a cycle late, moves on to beat 12. Both are lost.
+     - high
+     - Already settled: every beat carries a sequence number, the top
+       loads only the beat it expects, and the slices keep every beat
+       from llr_next on and present again from there (specification
+       section 8.3). No flop is added at the top.
+     - bench run ``stall``, link sweep: drops of 1 to 20 cycles with
+       beat N held and N+1 presented, each followed by a second drop 0
+       to 4 cycles after the rise; every beat checked once and in order,
+       recovery within four cycles.
+   * - 11
+     - A decoder late with the priors of a tag, then FLUSH. The tag is
+       loaded again and awaits priors when the old stream comes. The tag
+       matches, so the new group is correlated and demapped with another
+       group's priors, no flag is set, and its own stream is left over
+       for the next group. A core reset with a slow decoder does the same.
+     - medium
+     - The 2-bit tag cannot tell the streams apart, so the decoder must
+       hold llr_ready low, discard the passes it owes and confirm before
+       FLUSH, and discard before rst_n is released (specification section
+       5.4, interface and integration notes). No port or register is
+       added.
+     - bench run ``flush``: decoder 1400 cycles late, FLUSH by that rule,
+       the released tag awaiting again before the old stream would have
+       come; every stream checked to be taken for its own group.
+   * - 12
+     - Settings taken at a group boundary while three groups overlap: a
+       change that reaches the core in the middle of a prior stream gives
+       a group old values for its first blocks and new ones for the rest,
+       and models disagree on which values a group uses.
+     - medium
+     - Already settled: a pass-1 command latches every field per tag in
+       the slices, and the tag's streams and passes use it until pass 3
+       ends (specification sections 8.2 and 9.3).
+     - bench run ``cfgchange``: a CFG write and an APB reset alone, each
+       during a prior stream with three groups in the loop.
+   * - 13
+     - The plan gives the LLR polarity but not the bit pair or the 8-bit
+       value of each level. A transmitter that reads the sign bit the
+       other way inverts half of all LLRs, while the bench and model,
+       written to one reading, still agree.
+     - high
+     - A table of bit pair, nominal sample value (32 a) and LLR signs per
+       level, with the bit order in a lane (specification section 3); the
+       integration notes require the transmitter and decoder to match it.
+     - bench run ``turnaround``, grid group: every point of both
+       polarizations at every lane and position, LLR signs checked
+       against the table, not the model.

@@ -54,3 +54,19 @@ with wider spacing must be checked again before it is accepted.
 The chip's decompressor sees 104 chains: chains 0 to 7 are the top's own,
 and chain 8 + 24k + j is chain j of slice k. scan_en is held at 0 in
 functional mode and is never registered inside the block.
+
+5 Decoder and transmitter
+=========================
+
+The block takes the chip's symbols and hands LLRs to the decoder with the
+Gray map, bit order and nominal sample values of the specification
+(section 3). No transmitter mapping was given for the block, so the
+chip's transmitter and the decoder must be checked against that table at
+integration. A transmitter that reads the sign bit the other way inverts
+every sign-bit LLR, which is half of all bits, and no frame decodes.
+
+The decoder must return the priors of every complete pass 1 or 2. Before
+software writes FLUSH, and before rst_n is released, it must discard the
+passes whose priors it still owes and confirm this (specification
+section 5.4), because a late stream would be taken for the next group
+that uses the same tag.

@@ -113,7 +113,8 @@ Address  Name      Access  Fields
 =======  ========  ======  ===========================================================
 0x000    ID        RO      [31:0] 0x4944_4D01
 0x004    CFG       RW      [3:0] BM_SHIFT (12), [6:4] LLR_SHIFT (4), [11:8] PRIOR_GAIN (4)
-0x008    CMD       WO      [0] FLUSH: write 1 to release every tag that awaits priors
+0x008    CMD       WO      [0] FLUSH: write 1 to release every tag that awaits priors,
+                           only after the decoder has discarded the passes it owes
 0x00C    STATUS    RW1C    [0] SYM_SOF_ERR, [1] PRI_TAG_ERR, [2] PRI_SOF_ERR,
                            [3] LOCKSTEP_ERR, [4] SLICE_ERR
 0x010    XFER      RO      [0] a configuration transfer is waiting or in flight,
@@ -150,12 +151,17 @@ two tags ready for a pass                  the older group (earlier load start) 
 pass-1 tag ready, no slot free             it waits; the ready tags go first
 FLUSH while a tag's stream is open         the tag is released and the rest of the stream
                                            is dropped as for a tag that awaits none
+late stream for a released tag that a new  not allowed: the stream would be taken for the
+group has taken again                      new group without a flag, so the decoder
+                                           discards what it owes before FLUSH and before
+                                           rst_n is released (specification section 5.4)
 APB access during the APB reset            apb_pready stays low until the reset has ended;
                                            the access then completes on the default values
 APB access during the core reset           completes normally; a CFG write is sent to the
                                            core after the reset ends
-CFG written while groups run               each group keeps the values latched when its
-                                           pass 1 was commanded
+CFG written or APB reset while groups run  each group keeps the values latched when its
+                                           pass 1 was commanded, also when the change
+                                           meets its prior stream
 CFG written twice before the transfer      the last value is sent
 STATUS event and clearing write at once    the bit stays set
 =========================================  ================================================

@@ -320,7 +320,8 @@ package idm_ref_pkg;
 
     gain = $signed({1'b0, cfg.prior_gain});
 
-    // Gray map: +3 = 00, +1 = 01, -1 = 11, -3 = 10 (b0 b1)
+    // Gray map: +3 = 00, +1 = 01, -1 = 11, -3 = 10 (b0 b1). The metric is
+    // the distance to the nominal sample 32 a, scaled by -1/64 without y*y.
     m_p3 = level_metric(y,  3'sd3, 1'b0, 1'b0, l0, l1, gain);
     m_p1 = level_metric(y,  3'sd1, 1'b0, 1'b1, l0, l1, gain);
     m_m1 = level_metric(y, -3'sd1, 1'b1, 1'b1, l0, l1, gain);

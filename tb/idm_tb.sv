@@ -148,6 +148,7 @@ module idm_tb;
   longint      g_t_release [GMAX];
   int          g_ta [GMAX][4];
   bit          g_withhold [GMAX][3];
+  bit          g_grid [GMAX];
   int          g_ncand [GMAX];
   logic [31:0] g_cand [GMAX][NCAND];
   int          g_alive [GMAX];
@@ -157,6 +158,9 @@ module idm_tb;
 
   int          tag_owner [4];
   bit          awaiting [4];
+
+  // grid points seen in pass 1: lane, beat position, polarization, point
+  bit          grid_seen [4][8][2][16];
 
   // ==================================================================
   // Symbol source and frame tracker
@@ -203,6 +207,8 @@ module idm_tb;
   int          ds_tag = 0;
   int          ds_len = 0;
   int          ds_beat = 0;
+  bit          released [4];
+  longint      discarded_due [4];
 
   // stream mirror of the top
   bit          pm_open = 1'b0;
@@ -229,6 +235,30 @@ module idm_tb;
   longint      port_idle = 0;
   llr_frame_t  exp_llr [NCAND][4];
   longint      beats_total = 0;
+
+  // LLR link sweep
+  localparam int LINK_WAIT       = 0;
+  localparam int LINK_FIRST      = 1;
+  localparam int LINK_GAP        = 2;
+  localparam int LINK_SECOND     = 3;
+  localparam int LINK_MAX_LENGTH = 20;
+  localparam int LINK_OFFSETS    = 5;
+  localparam int LINK_RECOVERY   = 4;
+  localparam int LINK_GROUPS     = 4;
+
+  bit          link_on = 1'b0;
+  int          link_state = LINK_WAIT;
+  int          link_length = 1;
+  int          link_offset = 0;
+  int          link_run = 0;
+  int          link_left = 0;
+  bit          link_first_cycle = 1'b0;
+  int          link_steps = 0;
+  int          link_retries = 0;
+  bit          link_measure = 1'b0;
+  bit          link_held_taken = 1'b0;
+  int          link_bubble = 0;
+  int          link_worst = 0;
 
   bit          prev_valid = 1'b0;
   bit          prev_ready = 1'b0;
@@ -348,6 +378,22 @@ module idm_tb;
         word[16*p+8 +: 8] = 8'(round_sat8(xi * s + xq * c + noise * gauss_sym()));
       end
       src_frame[n] = word;
+      src_frame_bits[n] = bits;
+    end
+  endfunction
+
+  // Noiseless grid at the nominal levels (32 a) with no phase. Row r of 16
+  // symbols holds X points r to r+15 and one Y point, so every point of
+  // both polarizations meets every position of a symbol beat.
+  function automatic void gen_grid_frame();
+    for (int n = 0; n < 1024; n++) begin
+      logic [7:0] bits;
+      int row;
+      row = n / 16;
+      bits[3:0] = 4'(n + row);
+      bits[7:4] = 4'(row + src_fpos);
+      src_frame[n] = {8'(32 * gray_level(bits[6], bits[7])), 8'(32 * gray_level(bits[4], bits[5])),
+                      8'(32 * gray_level(bits[2], bits[3])), 8'(32 * gray_level(bits[0], bits[1]))};
       src_frame_bits[n] = bits;
     end
   endfunction
@@ -574,6 +620,9 @@ module idm_tb;
           int g, n;
           g = tag_owner[pm_tag];
           if (g < 0) fail($sformatf("bench: stream for tag %0d accepted with no group", pm_tag));
+          if (ds_active && ds_kind == S_NORMAL && ds_group != g)
+            fail($sformatf("priors of group %0d pass %0d taken for group %0d on tag %0d",
+                           ds_group, ds_pass, g, pm_tag));
           n = g_passes[g];
           g_pri_used[g][n-1] = pm_buf;
           g_t_pri[g][n] = cycle;
@@ -761,6 +810,40 @@ module idm_tb;
     g_alive[g] = alive;
   endtask
 
+  // Pass 1 of a grid group: every LLR sign follows the Gray map, positive
+  // for bit 0 and negative for bit 1, independent of the model
+  task automatic grid_check();
+    int g, n;
+    g = sb_group;
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 4; m++) begin
+        logic [7:0] bits;
+        n = 4 * sb_beat + m;
+        bits = g_bits[g][k][n];
+        for (int j = 0; j < 8; j++) begin
+          logic signed [4:0] e;
+          e = llr_data[160*k + 40*m + 5*j +: 5];
+          if (bits[j] ? (e >= 0) : (e <= 0))
+            fail($sformatf("Gray map: group %0d lane %0d symbol %0d (point X %0d, Y %0d) LLR %0d is %0d for bit %b",
+                           g, k, n, bits[3:0], bits[7:4], j, e, bits[j]));
+        end
+        grid_seen[k][n % 8][0][bits[3:0]] = 1'b1;
+        grid_seen[k][n % 8][1][bits[7:4]] = 1'b1;
+      end
+  endtask
+
+  task automatic grid_covered();
+    int seen;
+    seen = 0;
+    for (int k = 0; k < 4; k++)
+      for (int position = 0; position < 8; position++)
+        for (int p = 0; p < 2; p++)
+          for (int q = 0; q < 16; q++)
+            seen += grid_seen[k][position][p][q];
+    $display("grid group: %0d of 1024 lane, position, polarization and point combinations checked", seen);
+    if (seen != 1024) fail("grid group did not cover every point at every lane and position");
+  endtask
+
   task automatic pass_end();
     int g, pass, tag;
     g = sb_group;
@@ -800,6 +883,7 @@ module idm_tb;
         fail($sformatf("beat %0d of tag %0d pass %0d arrived as sof %b tag %0d pass %0d",
                        sb_beat, sb_tag, sb_pass, llr_sof, llr_tag, llr_pass));
       end
+      if (!failed && g_grid[sb_group] && sb_pass == 1) grid_check();
       if (!failed) beat_check();
       sb_beat++;
       if (sb_beat == 256) pass_end();
@@ -850,7 +934,10 @@ module idm_tb;
       src_restart_done = 1'b1;
       src_beat = 0;
     end
-    if (src_beat == 0) gen_frame(src_group);
+    if (src_beat == 0) begin
+      if (g_grid[src_group]) gen_grid_frame();
+      else gen_frame(src_group);
+    end
     for (int s = 0; s < 8; s++) begin
       d[32*s +: 32] = src_frame[8*src_beat + s];
       b[8*s +: 8] = src_frame_bits[8*src_beat + s];
@@ -913,8 +1000,112 @@ module idm_tb;
 
   task automatic drive_llr();
     if (!mon_on || core_rst_active || cycle < rdy_low_until) llr_ready <= 1'b0;
-    else if (rdy_mode == 0) llr_ready <= 1'b1;
+    else if (link_on) begin
+      logic ready;
+      link_step(ready);
+      llr_ready <= ready;
+    end else if (rdy_mode == 0) llr_ready <= 1'b1;
     else llr_ready <= pct_port(rdy_pct);
+  endtask
+
+  // ==================================================================
+  // LLR link sweep
+  // ==================================================================
+  // Each step drops llr_ready for a length of 1 to 20 cycles while the
+  // output register holds beat N and the slices present N+1, then drops it
+  // again for the same length 0 to 4 cycles after the first high cycle, so
+  // that the second drop meets every phase of the replay.
+
+  // Recovery: after the held beat is taken at the rise, the next beat of
+  // the pass must follow within four cycles. A drop that found the output
+  // register empty is not measured.
+  task automatic link_recovery(input bit taken);
+    if (!link_measure) return;
+    if (!link_held_taken && !taken) begin
+      link_measure = 1'b0;
+    end else if (taken) begin
+      if (link_held_taken) begin
+        if (link_bubble > link_worst) link_worst = link_bubble;
+        if (link_bubble > LINK_RECOVERY)
+          fail($sformatf("LLR link: %0d idle cycles after a %0d-cycle stall before the next beat",
+                         link_bubble, link_length));
+        link_measure = 1'b0;
+      end
+      link_held_taken = 1'b1;
+    end else if (link_held_taken && sb_open && llr_valid !== 1'b1) begin
+      link_bubble++;
+    end
+  endtask
+
+  function automatic void link_measure_start();
+    link_measure = 1'b1;
+    link_held_taken = 1'b0;
+    link_bubble = 0;
+  endfunction
+
+  // llr_ready for the next cycle; the handshake seen is that of the cycle
+  // that has just ended
+  task automatic link_step(output logic ready);
+    bit taken;
+    taken = llr_valid === 1'b1 && llr_ready === 1'b1;
+    ready = 1'b1;
+    case (link_state)
+      LINK_WAIT: begin
+        link_recovery(taken);
+        link_run = taken ? link_run + 1 : 0;
+        if (link_run >= 6) begin
+          link_measure = 1'b0;
+          link_state = LINK_FIRST;
+          link_left = link_length - 1;
+          link_first_cycle = 1'b1;
+          ready = 1'b0;
+        end
+      end
+      LINK_FIRST: begin
+        if (link_first_cycle && llr_valid !== 1'b1) begin
+          // the pass ended under the drop: this step is taken again
+          link_retries++;
+          link_state = LINK_WAIT;
+          link_run = 0;
+        end else if (link_left > 0) begin
+          link_left--;
+          ready = 1'b0;
+        end else begin
+          link_state = LINK_GAP;
+          link_left = link_offset;
+          link_measure_start();
+        end
+        link_first_cycle = 1'b0;
+      end
+      LINK_GAP: begin
+        link_recovery(taken);
+        if (link_left > 0) begin
+          link_left--;
+        end else begin
+          link_measure = 1'b0;
+          link_state = LINK_SECOND;
+          link_left = link_length - 1;
+          ready = 1'b0;
+        end
+      end
+      default: begin
+        if (link_left > 0) begin
+          link_left--;
+          ready = 1'b0;
+        end else begin
+          link_steps++;
+          link_state = LINK_WAIT;
+          link_run = 0;
+          link_measure_start();
+          link_offset++;
+          if (link_offset == LINK_OFFSETS) begin
+            link_offset = 0;
+            link_length++;
+            if (link_length > LINK_MAX_LENGTH) link_on = 1'b0;
+          end
+        end
+      end
+    endcase
   endtask
 
   // Present the next symbol beat at once, between clock edges
@@ -1293,6 +1484,11 @@ module idm_tb;
         if (g_ta[g][p] > worst) worst = g_ta[g][p];
       end
     $display("FIGURE turnaround_cycles %0d", worst);
+    // a grid group, whose pass-1 signs are checked against the Gray map
+    g_grid[2] = 1'b1;
+    src_limit = 3;
+    wait_done(3);
+    grid_covered();
   endtask
 
   task automatic run_stall();
@@ -1310,6 +1506,15 @@ module idm_tb;
       if (g_t_pri[g][g_passes[g]] >= 0 && g_t_first[g][g_passes[g] + 1] < 0) ready++;
     if (verbose) $display("cycle %0d: %0d groups ready at the end of the long stall", cycle, ready);
     wait_done(3);
+    // LLR link sweep over back-to-back passes
+    rdy_mode = 0;
+    link_on = 1'b1;
+    src_limit = 3 + LINK_GROUPS;
+    while (link_on && groups_done < src_limit) @(posedge clk);
+    if (link_on) fail($sformatf("LLR link sweep unfinished after %0d groups (%0d steps)", LINK_GROUPS, link_steps));
+    $display("LLR link sweep: %0d steps, %0d taken again, worst recovery %0d idle cycles",
+             link_steps, link_retries, link_worst);
+    wait_done(3 + LINK_GROUPS);
   endtask
 
   task automatic run_mislabel();
@@ -1524,6 +1729,49 @@ module idm_tb;
     wait_done(7);
     if (g_ncand[6] != 1 || g_cand[6][0] !== cfg_word(8, 5, 9))
       fail("last group not judged against the last value written");
+    // Three groups in the loop at full rate. New values reach the core in
+    // the middle of a prior stream, first by a write and then by an APB
+    // reset alone; the streaming group keeps the values of its pass 1.
+    cfg_write(cfg_word(15, 1, 3));
+    xfer_idle();
+    pri_delay = 474;
+    src_limit = 13;
+    change_in_stream(1'b0, cfg_word(15, 1, 3));
+    change_in_stream(1'b1, cfg_word(4, 5, 12));
+    wait_done(13);
+  endtask
+
+  function automatic int groups_bound();
+    int n;
+    n = 0;
+    for (int t = 0; t < 4; t++) if (tag_owner[t] >= 0) n++;
+    return n;
+  endfunction
+
+  task automatic change_in_stream(input bit apb_reset, input logic [31:0] held);
+    int g, sent;
+    while (!(ds_active && ds_kind == S_NORMAL && ds_beat >= 10 && ds_beat < 40 && groups_bound() == 3 &&
+             g_ncand[ds_group] == 1 && g_cand[ds_group][0] === held))
+      @(posedge clk);
+    g = ds_group;
+    sent = ds_beat;
+    if (apb_reset) begin
+      @(posedge pclk);
+      #2.0;
+      apb_reset_start();
+      #40.0;
+      apb_reset_end();
+    end else begin
+      cfg_write(cfg_word(4, 5, 12));
+    end
+    xfer_idle();
+    if (!(ds_active && ds_group == g))
+      fail($sformatf("bench: the core took the new values after the stream of group %0d", g));
+    if (g_ncand[g] != 1 || g_cand[g][0] !== held)
+      fail($sformatf("bench: group %0d, streaming at the change, not judged against %s alone", g, cfg_text(held)));
+    if (verbose)
+      $display("cycle %0d: new values sent at beat %0d and taken before beat %0d of the pass-%0d stream of group %0d",
+               cycle, sent, ds_beat, ds_pass, g);
   endtask
 
   task automatic run_flush();
@@ -1551,6 +1799,49 @@ module idm_tb;
     src_limit = 5;
     wait_done(4);
     if (g_tag[2] != old_tag) fail($sformatf("group after the FLUSH took tag %0d, not the released tag %0d", g_tag[2], old_tag));
+    // A decoder far beyond its window, then a FLUSH by the rule of the
+    // specification. The released tag is loaded again and awaits priors
+    // before the discarded stream would have come.
+    pri_delay = 1400;
+    src_limit = 9;
+    wait_end(5, 1);
+    repeat (20) @(posedge clk);
+    flush_with_discard();
+    while (groups_done + groups_dropped < src_limit) @(posedge clk);
+    for (int t = 0; t < 4; t++) begin
+      bit reused;
+      if (!released[t]) continue;
+      reused = 1'b0;
+      for (int h = 6; h < src_limit; h++)
+        if (g_tag[h] == t && g_state[h] == G_DONE && g_t_end[h][1] < discarded_due[t]) reused = 1'b1;
+      if (!reused)
+        fail($sformatf("bench: tag %0d was not awaiting again by cycle %0d, when its discarded stream was due",
+                       t, discarded_due[t]));
+    end
+  endtask
+
+  // The decoder holds llr_ready low, so no pass can end, finishes the
+  // stream it has begun and discards every pass whose priors it owes.
+  // FLUSH then releases exactly the tags of those passes.
+  task automatic flush_with_discard();
+    rdy_low_until = cycle + 1000000;
+    while (ds_active) @(posedge clk);
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < sq_n; i++) discarded_due[sq_tag[i]] = sq_start[i];
+    sq_n = 0;
+    apb_write(ADDR_CMD, 32'h1);
+    for (int t = 0; t < 4; t++) begin
+      released[t] = awaiting[t];
+      if (!awaiting[t]) continue;
+      g_state[tag_owner[t]] = G_DROPPED;
+      g_t_release[tag_owner[t]] = apb_end + 64;
+      groups_dropped++;
+      if (verbose) $display("cycle %0d: group %0d on tag %0d released by FLUSH", cycle, tag_owner[t], t);
+      tag_owner[t] = -1;
+      awaiting[t] = 1'b0;
+    end
+    xfer_idle();
+    rdy_low_until = cycle;
   endtask
 
   task automatic run_prisof();
@@ -1588,6 +1879,7 @@ module idm_tb;
       g_t_release[g] = -1;
       g_ncand[g] = 0;
       g_alive[g] = 0;
+      g_grid[g] = 1'b0;
       for (int p2 = 0; p2 < 4; p2++) begin
         g_t_first[g][p2] = -1;
         g_t_end[g][p2] = -1;
@@ -1621,6 +1913,9 @@ module idm_tb;
       "workload":  max_cycles = 16000;
       "rstsweep":  max_cycles = 90000;
       "corerst":   max_cycles = 14000;
+      "stall":     max_cycles = 20000;
+      "cfgchange": max_cycles = 18000;
+      "flush":     max_cycles = 18000;
       default:     max_cycles = 10000;
     endcase
     $display("run %s seed %0d clk period %.3f ns", test, seed, p);
