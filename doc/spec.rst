@@ -95,16 +95,25 @@ d = 0 (XI), 1 (XQ), 2 (YI), 3 (YQ) and Gray bit b = 0 (sign bit) or 1
 lane's frame. Priors are 4-bit two's complement, LLRs 5-bit two's
 complement, and a positive value favours bit value 0.
 
-Each dimension carries one of four levels with this Gray map.
+Each dimension carries one of four levels a with the Gray map below. The
+sign bit b0 is 0 for a positive level and the magnitude bit b1 is 0 for an
+outer level. A noiseless sample of level a has the nominal 8-bit value
+32 a, which the demapper metric of section 4.7 assumes.
 
-=======  ======  ======
-Level a  Bit b0  Bit b1
-=======  ======  ======
-+3       0       0
-+1       0       1
--1       1       1
--3       1       0
-=======  ======  ======
+=======  ======  ======  ==============  =================
+Level a  Bit b0  Bit b1  Nominal sample  LLR signs (b0 b1)
+=======  ======  ======  ==============  =================
++3       0       0       +96 (0x60)      + +
++1       0       1       +32 (0x20)      + -
+-1       1       1       -32 (0xE0)      - -
+-3       1       0       -96 (0xA0)      - +
+=======  ======  ======  ==============  =================
+
+The LLR signs are those of pass 1 for a noiseless sample at the nominal
+value. There A0 and A1 are at least 64 in magnitude, so every LLR_SHIFT up
+to 6 keeps a nonzero LLR of the stated sign. The chip's transmitter and
+the decoder must use the same map, bit order and scale (integration
+notes, section 5).
 
 4 Processing
 ============
@@ -283,6 +292,28 @@ The pass that follows a prior stream may start as soon as the last prior
 beat has been taken. The slices hold the start of its demapping until the
 phase of block 0 is decided.
 
+5.4 Release of a tag
+--------------------
+
+The decoder knows a group only by its 2-bit tag. A stream sent late for a
+released tag therefore cannot be told from the stream of the next group
+that takes the tag, which would then be correlated and demapped with the
+priors of another group, with no flag set. That group's own stream would
+then be left over for the next group on the tag. The block cannot detect
+this, so both ways of releasing a tag carry a rule for the decoder.
+
+Before FLUSH is written, the decoder must hold llr_ready low, finish any
+prior stream that it has begun, discard every pass whose priors it has
+not returned, and confirm this to software. Software then writes FLUSH
+and waits until XFER[0] reads 0, when the core has acted on it, and the
+decoder raises llr_ready again. No pass can end while llr_ready is low,
+so FLUSH releases exactly the tags of the discarded passes.
+
+Before rst_n is released, the decoder must discard every pass that it has
+received from the block, whole or in part, and every prior stream that it
+has not sent, and confirm this. A decoder reset together with the block
+meets this rule.
+
 6 Turnaround and latency window
 ===============================
 
@@ -399,9 +430,11 @@ for passes 2 and 3, of the slot's prior store, words 0 to 255 in order. It
 stops issuing while the stall buffer lacks room for the beats in flight.
 
 A pass-1 command also latches the configuration fields for its tag, and
-the tag's three passes and two prior streams use those values. A group
-therefore runs with the configuration that the core held when its pass 1
-was commanded.
+the tag's three passes and two prior streams use those values. BM_SHIFT
+serves the branch metrics of both recursions, and LLR_SHIFT and
+PRIOR_GAIN serve the demapper. The soft symbols and the correlation use
+no field. A group therefore runs with the configuration that the core
+held when its pass 1 was commanded.
 
 8.3 LLR link
 ------------
@@ -472,7 +505,10 @@ flight, and toggles a request. The pclk side adds them to STATUS.
 
 A CFG write is taken by the core within 40 clk cycles after the APB
 access ends, with pclk at 10 ns. A group whose pass 1 is commanded later
-uses the new values.
+uses the new values. Groups already in the loop keep the values of their
+own pass 1 (section 8.2) to the end of their pass 3, in their prior
+streams as well, whether the change comes from a write or from an APB
+reset alone.
 
 10 Resets
 =========
@@ -512,6 +548,13 @@ configuration sent, and sym_ready and pri_ready may rise 5 cycles after
 the release. Otherwise the core's request brings a new transfer within 40
 cycles. A CFG write made during the core reset follows within 40 cycles of
 the release, before any group that arrives after the reset can be loaded.
+
+The core takes a configuration transfer only while presetn, synchronized
+into clk by two flops, is high. Until presetn has been low for its minimum
+length the pclk side's request and transfer registers are not defined, so
+a core released first waits for the APB reset and then for the defaults
+that follow it. The beat fields llr_sof, llr_tag and llr_pass are cleared
+by the core reset, so no control output is unknown after it.
 
 11 Scan and clock gating
 ========================

@@ -19,6 +19,7 @@ module idm_apb_regs
   // core, clk domain
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        apb_active,
   input  logic [4:0]  events,
   output logic        cfg_valid,
   output logic [3:0]  cfg_bm_shift,
@@ -214,7 +215,9 @@ module idm_apb_regs
   );
 
   // configuration transfer, receiving side
-  assign cfg_take = (cfg_req_sync != cfg_ack);
+  // A request is taken only once the APB reset has been seen released,
+  // since before the pclk side is cleared its request is arbitrary.
+  assign cfg_take = apb_active & (cfg_req_sync != cfg_ack);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -91,7 +91,11 @@ module idm_llr_merge (
 
   // beat fields from lane 0
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      llr_sof <= 1'b0;
+      llr_tag <= '0;
+      llr_pass <= '0;
+    end else if (load) begin
       llr_sof <= lane_sof[0];
       llr_tag <= lane_tag[1:0];
       llr_pass <= lane_pass[1:0];

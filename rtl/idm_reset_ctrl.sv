@@ -8,7 +8,8 @@ module idm_reset_ctrl (
   input  logic presetn,
   output logic core_rst_n,
   output logic slice_rst_n,
-  output logic apb_rst_n
+  output logic apb_rst_n,
+  output logic apb_active
 );
 
   // core reset
@@ -28,6 +29,14 @@ module idm_reset_ctrl (
     .clk (pclk),
     .d   (presetn),
     .q   (apb_rst_n)
+  );
+
+  // APB reset seen from the core. While it is low the pclk side may not
+  // yet have been cleared, so the core takes no transfer from it.
+  idm_sync u_apb_active_sync (
+    .clk (clk),
+    .d   (presetn),
+    .q   (apb_active)
   );
 
 endmodule

@@ -53,6 +53,7 @@ module idm_top
   logic         core_rst_n;
   logic         slice_rst_n;
   logic         apb_rst_n;
+  logic         apb_active;
 
   logic         cfg_valid;
   logic [3:0]   cfg_bm_shift;
@@ -120,7 +121,8 @@ module idm_top
     .presetn     (presetn),
     .core_rst_n  (core_rst_n),
     .slice_rst_n (slice_rst_n),
-    .apb_rst_n   (apb_rst_n)
+    .apb_rst_n   (apb_rst_n),
+    .apb_active  (apb_active)
   );
 
   idm_apb_regs u_apb_regs (
@@ -136,6 +138,7 @@ module idm_top
     .apb_pslverr    (apb_pslverr),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .apb_active     (apb_active),
     .events         ({slice_error, lockstep_error, pri_sof_error, pri_tag_error, sym_sof_error}),
     .cfg_valid      (cfg_valid),
     .cfg_bm_shift   (cfg_bm_shift),
