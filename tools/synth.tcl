@@ -101,7 +101,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # under the 28% cap for timing repair in layout, at no loss of slack.
 set_layout_estimate -figures {leak_price 0.1}
 
-synthesize
+# Stages for the equivalence check
+# The flat run writes the design at its inner stages into stages/ beside
+# the netlist, as hints for eqcheck. They leave the netlist as it is.
+set build_options {}
+if {$style eq "flat"} {
+  file delete -force $out/stages
+  lappend build_options -stages $out/stages
+}
+synthesize {*}$build_options
 
 # ------------------------------------------------------------------
 # Results
