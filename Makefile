@@ -7,7 +7,9 @@ SHELL := /bin/bash
 
 -include mk/lib.mk
 -include tools/tools.mk
+-include tools/equiv.mk
 include mk/flow.mk
+-include tools/gatesim.mk
 include mk/ci.mk
 
 # ------------------------------------------------------------------
