@@ -10,6 +10,7 @@ SHELL := /bin/bash
 -include tools/equiv.mk
 include mk/flow.mk
 -include tools/gatesim.mk
+include mk/checks.mk
 include mk/ci.mk
 
 # ------------------------------------------------------------------

@@ -576,42 +576,52 @@ The slices form a 2x2 array with 10 um channels, the north row placed R0
 and the south row MX, so the control edge of every slice faces the
 horizontal channel. Symbols enter on the west edge, the decoder interfaces
 sit on the east edge, and APB, clocks and scan on the south edge. The
-first outline estimate follows.
+outline was fixed at RTL freeze (section 13) and is given below.
 
-=============  ==========  ================================================
-Region         Size (um)   Contents
-=============  ==========  ================================================
-slice          200 x 200   8 macros (11,390 um2), cells at 62%
-west column    40 x 420    staging macros facing east, symbol input,
-                           scheduler, APB
-east column    15 x 420    prior input, LLR output, lockstep check
-channels       10 wide     clock trunk, resets, commands, repeaters
-block          465 x 420   aspect ratio about 1.1
-=============  ==========  ================================================
+=============  ===============  ===========================================
+Region         Size (um)        Contents
+=============  ===============  ===========================================
+slice          188.16 x 188.16  8 macros (11,387 um2), cells at 62%
+west column    60 x 396.32      staging macros facing east with a 24 um
+                                channel for their pins, load registers,
+                                symbol input, scheduler, APB
+east column    15 x 396.32      prior input, LLR output, lockstep check
+channels       10 wide          clock trunk, resets, commands, repeaters
+block          461.32 x 396.32  182,830 um2, aspect ratio 1.16:1
+=============  ===============  ===========================================
 
 Inside a slice, the four symbol stores stand in two columns along the west
 edge and the three prior stores and u_fwd along the east edge, all with
-their pins toward the datapath in the middle. Slices route on M1 to M6 and
-leave every third M6 track free for the top, which routes on M1 to M7.
-M8 and M9 carry the top's power mesh. The static drop limit of 3% is
-shared as 2.5% for the top and 0.5% inside a slice.
+their pins toward the datapath in the middle. Stacked stores keep 0.48 um
+apart. Slices route on M1 to M6 and leave every third M6 track free for
+the top, which routes on M1 to M7. M8 and M9 carry the top's power mesh.
+The static drop limit of 3% is shared as 2.5% for the top and 0.5% inside
+a slice.
 
 The clock enters on the south edge at the vertical channel, rises to the
 block centre and branches along the horizontal channel to each slice's
-clock pin in the middle of its control edge.
+clock pin in the middle of its control edge. The top's tree reaches the
+slices' clock pins earlier than its own registers by the insertion that
+the slice's timing model gives (about 275 ps at SS), so that registers on
+both sides of the boundary are clocked together.
 
 13 Sizes and margins
 ====================
 
-The slice's first outline follows from its macros and cells. The eight
-macros take 11,387 um2. The placed slice (run P2) has 8,698 um2 of cells
-after the scan flops are swapped and placement repair, so 62% would need a
-core of 32,400 um2 (180 x 180 um). The clock tree, hold buffers and the
-repair after the tree typically add 7 to 10 points of utilization, and the
-two stacked symbol stores with a tap channel between them need 186 um of
-height. The 200 x 200 um outline of the plan therefore stays until RTL
-freeze, when it is set from the area after scan stitching, hold buffers
-and the tree.
+The RTL was frozen with the outline above. The slice outline follows from
+the routed slice at the first outline of 200 x 200 um: 11,387 um2 of
+macros and 9,976 um2 of cells, taps, clock tree and hold buffers. At 62%
+utilization this asks for a core of 34,456 um2. The slice side of
+188.16 um is the nearest multiple of the slice's M6 period (0.192 um),
+with a core of 34,547 um2 inside the 1.08 um margins. The routed slice at
+this outline has a utilization of 61.2% (run F1). The block outline
+follows from the slices, the 10 um channels, the 5 um margins north and
+south, the 60 um west column and the 15 um east column: 461.32 x 396.32 um,
+or 182,830 um2 at an aspect ratio of 1.16:1.
+
+The west column was widened from 40 to 60 um after the first routed top:
+at 40 um the staging stores' 1,050 pins reached the slices and the
+channel through a 5.6 um gap, and global routing failed there.
 
 The timing margins used at each level boundary are half a period on each
 side (357 ps), because every slice port is registered next to its pin and

@@ -45,7 +45,19 @@ proc read_constraints {{sdc {}}} {
     set sdc $::env(FLOW_SDC)
   }
   read_sdc $sdc
-  source $::env(FLOW_PLATFORM)/setRC.tcl
+
+  # The flow keeps slews under a tighter limit than the libraries' 320 ps,
+  # since sign-off's extraction finds more load on long nets.
+  if {[info exists ::flow_max_transition]} {
+    set_max_transition $::flow_max_transition [current_design]
+  }
+
+  # Wire values once a session: set again, they would replace the
+  # parasitics of an extraction with estimates.
+  if {![info exists ::wire_values_set]} {
+    source $::env(FLOW_PLATFORM)/setRC.tcl
+    set ::wire_values_set 1
+  }
   flow_hook constraints
 }
 
@@ -55,6 +67,7 @@ proc read_constraints {{sdc {}}} {
 proc repair_shift_hold {margin parasitics} {
   read_constraints $::env(FLOW_SHIFT_SDC)
   estimate_parasitics $parasitics
+  read_constraints $::env(FLOW_SHIFT_SDC)
   set functional {}
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin lib_pin_name] ne "SI"} {
@@ -68,6 +81,27 @@ proc repair_shift_hold {margin parasitics} {
   unset_path_exceptions -hold -to [all_outputs]
   read_constraints
   estimate_parasitics $parasitics
+  read_constraints
+}
+
+# scan_en is held in every mode, so repair would pass its net by. Its
+# slew and fanout still count, so its tree is repaired with the hold
+# lifted, then the constraints are read again.
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  repair_design
+  read_constraints
+}
+
+# Extraction refuses a layout with shorts. Such a layout is still written
+# and judged, with its timing from the global routes.
+proc extract_or_estimate {} {
+  if {[catch {extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules} message]} {
+    puts "extraction refused, timing from the global routes: $message"
+    estimate_parasitics -global_routing
+    return 0
+  }
+  return 1
 }
 
 # Tool-specific steps, kept apart from the flow: FLOW_HOOKS names a

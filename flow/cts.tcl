@@ -9,6 +9,11 @@ read_corners
 read_constraints
 set_layers
 
+# The port budgets count from the mean clock arrival, found again on
+# wires with parasitics
+estimate_parasitics -placement
+read_constraints
+
 # The platform's clock wire value is about 2.5 times M5's, which the
 # trunks use.
 set_wire_rc -clock -layer M5
@@ -102,14 +107,25 @@ foreach item $late_sinks {
   }
 
   # A store's clock pin loads a leaf buffer like a dozen registers, which
-  # would clock it late. It gets a buffer of its own at its pin, on the
-  # net that feeds the leaf buffer.
+  # would clock it late. It gets a buffer of its own at its pin, on a net
+  # above the leaf buffer.
   set leaf_driver [$best getFirstOutput]
   if {$leaf_driver eq "NULL" || ![string match $clock_buffer_pattern [[[$leaf_driver getInst] getMaster] getName]]} {
     error "leaf net [$best getName] of [$store getName] has no tree buffer"
   }
   set leaf_buffer [$leaf_driver getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+
+  # A store asks 50 ps of hold at every pin, and its large clock pin and
+  # the wire to it make it later than the registers: it joins the tree
+  # one level further up.
+  for {set level 1} {$level < $store_clock_levels_up} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set name "clkbuf_store_[llength $store_buffers]"
   set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
   $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
@@ -132,6 +148,8 @@ foreach item $late_sinks {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+read_constraints
+repair_scan_enable
 repair_design
 detailed_placement
 

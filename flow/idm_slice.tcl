@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------
 
 set site                  asap7sc7p5t
-set die_size              {200.0 200.0}
+set die_size              {188.16 188.16}
 set core_margin           1.08
 set utilization_target    62.0
 set utilization_tolerance 4.0
@@ -100,7 +100,7 @@ set rail_width            0.018
 # pitch is 28 track periods and VDD sits half a pitch above VSS.
 #   layer  width  spacing  pitch  offset
 set pdn_straps {
-  M5  0.12   2.58  5.40   0.30
+  M5  0.12   1.23  2.70   0.30
   M6  0.288  2.40  5.376  0.12
 }
 
@@ -145,6 +145,7 @@ set abstract_closed_layers {M1 M2 M3 M4 M5}
 # Stores join the register tree at a leaf once it is built.
 set tree_late_macros      {fakeram_256x128 fakeram7_64x256}
 set macro_clock_pin       clk
+set store_clock_levels_up 2
 
 set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -156,7 +157,8 @@ set clock_max_skew        25
 # ------------------------------------------------------------------
 
 set setup_margin          5
-set hold_margin           4
+set flow_max_transition   300
+set hold_margin           12
 
 # ------------------------------------------------------------------
 # Routing and fill

@@ -6,10 +6,12 @@
 # Floorplan
 # ------------------------------------------------------------------
 
-# 40 um west column, two 200 um slices with a 10 um channel, 15 um east
-# column; 5 um margins north and south of the two slice rows.
+# 60 um west column, two 188 um slices with a 10 um channel, 15 um east
+# column; 5 um margins north and south of the two slice rows. The staging
+# stores take 36 um of the west column; the rest is a channel for their
+# pins, which face the slices, and for the load registers.
 set site                  asap7sc7p5t
-set die_size              {465.0 420.0}
+set die_size              {461.32 396.32}
 set core_margin           1.08
 
 set macro_halo            {2.16 1.08}
@@ -29,8 +31,9 @@ set macro_columns {
 #   slice: column row (row 0 is south)
 set partition_cell        idm_slice
 set partition_pattern     {\mu_slice%d\M}
-set partition_origin      {40.0 5.0}
+set partition_origin      {60.0 5.0}
 set partition_channel     10.0
+set partition_width       188.16
 set partition_array       {0 {0 1}  1 {1 1}  2 {0 0}  3 {1 0}}
 set partition_orient      {0 MX  1 R0}
 
@@ -83,16 +86,16 @@ set pin_sides {
 # horizontal channel. Positions are in um from the south end.
 #   edge  from   to     ports
 set pin_stretches {
-  east  312.0  418.0  {llr_valid llr_ready llr_sof llr_tag* llr_pass* llr_data[0:319]}
-  east  234.0  312.0  {pri_data[0:255]}
-  east  186.0  234.0  {pri_valid pri_ready pri_sof pri_tag*}
-  east  106.0  186.0  {pri_data[256:511]}
-  east    2.0  106.0  {llr_data[320:639]}
+  east  294.0  394.0  {llr_valid llr_ready llr_sof llr_tag* llr_pass* llr_data[0:319]}
+  east  221.0  294.0  {pri_data[0:255]}
+  east  175.0  221.0  {pri_valid pri_ready pri_sof pri_tag*}
+  east  100.0  175.0  {pri_data[256:511]}
+  east    2.0  100.0  {llr_data[320:639]}
 }
 
 # The clock enters at the foot of the vertical channel.
 set clock_pin [list clk south [expr {
-  [lindex $partition_origin 0] + 200.0 + [lindex $partition_channel 0] / 2.0}]]
+  [lindex $partition_origin 0] + $partition_width + [lindex $partition_channel 0] / 2.0}]]
 
 # ------------------------------------------------------------------
 # Routing
@@ -155,6 +158,10 @@ set scan_clock_exits      {*.sts_data* *.xfer_cfg* *.xfer_flush*}
 
 set place_density         0.60
 
+# Prior controls feed all four slices from the east column; the placer
+# may copy such registers toward their far loads.
+set register_copies       any
+
 # Registers on the lanes between the east edge and the slices stand at
 # the height of the slice pin that they serve, so that every crossing of
 # an east slice is a straight run. Every LLR lane is registered in the
@@ -163,21 +170,23 @@ set place_density         0.60
 # access leaves the read side less of the cycle than the slice side.
 #   register bus            bits       columns (um)
 set pin_registers {
-  u_pri_split.lane_data   128 255    451.0 463.0
-  u_pri_split.lane_data   384 511    451.0 463.0
-  u_llr_merge.llr_data      0 639    451.0 463.0
-  u_stage.pair0_data        0 255     20.0  39.5
-  u_stage.pair1_data        0 255     20.0  39.5
+  u_pri_split.lane_data   128 255    447.0 459.0
+  u_pri_split.lane_data   384 511    447.0 459.0
+  u_llr_merge.llr_data      0 639    447.0 459.0
+  u_stage.pair0_data        0 255     37.0  59.5
+  u_stage.pair1_data        0 255     37.0  59.5
 }
 
 # The prior lanes of the west slices run through the horizontal channel
-# and are registered where they turn into the vertical one: the port
+# and are registered just after they turn into the vertical one: the port
 # side has 320 ps of the cycle left and the slice side 357 ps less the
-# register.
+# register. Each lane's registers stand 35 um from the crossing, toward
+# its slice, because at the crossing itself they left the router short
+# of tracks where the slices' corners meet the channels.
 #   register bus            bits       columns (um)   height (um)
 set turn_registers {
-  u_pri_split.lane_data     0 127    241.0 249.0    210.0
-  u_pri_split.lane_data   256 383    241.0 249.0    210.0
+  u_pri_split.lane_data     0 127    249.0 257.0    233.0
+  u_pri_split.lane_data   256 383    249.0 257.0    163.0
 }
 
 # The prior stream checks read the port controls and feed all four
@@ -185,7 +194,7 @@ set turn_registers {
 # the horizontal channel, beside the control pins.
 #   registers                          columns (um)   height (um)
 set corner_registers {
-  {^u_pri_split\.(?!lane_data)}       451.0 463.0    210.0
+  {^u_pri_split\.(?!lane_data)}       447.0 459.0    198.0
 }
 
 # ------------------------------------------------------------------
@@ -195,6 +204,7 @@ set corner_registers {
 # Stores join the register tree at a leaf once it is built.
 set tree_late_macros      {fakeram7_256x256}
 set macro_clock_pin       clk
+set store_clock_levels_up 2
 
 set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -206,7 +216,8 @@ set clock_max_skew        25
 # ------------------------------------------------------------------
 
 set setup_margin          5
-set hold_margin           4
+set flow_max_transition   300
+set hold_margin           12
 
 # ------------------------------------------------------------------
 # Routing and fill

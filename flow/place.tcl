@@ -10,6 +10,37 @@ read_constraints
 set_layers
 
 # ------------------------------------------------------------------
+# Clock latency before the tree
+# ------------------------------------------------------------------
+
+# A partition's clock-to-output and setup arcs hold its own tree. Until
+# the top's tree is built, the top's registers are given that insertion
+# as ideal latency and the partitions' clock pins none, as the tree will
+# balance them.
+if {[info exists partition_cell]} {
+  set insertion {}
+  foreach lib $::env(FLOW_LIBS) {
+    if {[file tail $lib] eq "${partition_cell}_$::env(FLOW_CORNER).lib"} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.]+)} \
+        $text - insertion
+    }
+  }
+  if {$insertion eq {}} {
+    error "no clock tree insertion in the timing model of $partition_cell"
+  }
+  puts "partition insertion before the tree: $insertion"
+  foreach clock [all_clocks] {
+    set_clock_latency $insertion $clock
+  }
+  foreach inst [instances_of $partition_cell] {
+    set_clock_latency 0 [get_pins [$inst getName]/clk]
+  }
+}
+
+# ------------------------------------------------------------------
 # Registers at partition pins
 # ------------------------------------------------------------------
 
@@ -187,6 +218,9 @@ if {[info exists corner_registers]} {
 # Placement
 # ------------------------------------------------------------------
 
+# A buffer at every port that meets logic
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $place_density
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -194,6 +228,9 @@ foreach inst $held {
 
 source $flow_dir/stitch.tcl
 
+estimate_parasitics -placement
+
+repair_scan_enable
 estimate_parasitics -placement
 repair_design
 

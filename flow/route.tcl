@@ -6,8 +6,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage cts
 read_corners
+
+# The tree is built: clocks are propagated and the port budgets count
+# from its mean arrival.
+set ::clock_tree_built 1
 read_constraints
 set_layers
+
+# The port budgets count from the mean clock arrival, found again on
+# wires with parasitics
+estimate_parasitics -placement
+read_constraints
 
 # ------------------------------------------------------------------
 # Global route
@@ -45,6 +54,21 @@ detailed_route \
   -verbose 1
 flow_hook routed
 
+# Slew and hold once more on extracted wires, with the port budgets taken
+# from the mean clock arrival of the routed tree. The repair on extracted
+# wires left input ports some 30 ps short of hold at sign-off. Changed
+# nets lose their wires and are routed again.
+extract_or_estimate
+read_constraints
+repair_scan_enable
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_route \
+  -output_drc $report_dir/route_drc_eco.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+flow_hook rerouted
+
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
@@ -62,8 +86,12 @@ save_stage route
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-write_spef $build_dir/final.spef
+set extracted [extract_or_estimate]
+if {$extracted} {
+  write_spef $build_dir/final.spef
+} else {
+  file delete -force $build_dir/final.spef
+}
 
 # ------------------------------------------------------------------
 # Reports
@@ -90,5 +118,6 @@ set figures [dict merge $grt_figures [dict create \
   setup_wns_ps [expr {min(0.0, [sta::worst_slack -max])}] \
   setup_tns_ps [sta::total_negative_slack -max] \
   hold_wns_ps  [expr {min(0.0, [sta::worst_slack -min])}] \
-  router_violations $violations]]
+  router_violations $violations \
+  extracted $extracted]]
 write_summary route [dict merge $figures [utilization]]

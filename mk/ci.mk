@@ -5,14 +5,10 @@
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-check_placed = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def \
-  CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" \
-  $(CHECK_PNR) scripts/check_placed.tcl
-
 cell_report = python3 scripts/cell_report.py $(2) --level $(1) \
   --approved $(LIB_DIR)/approved_cells.txt --out $(BUILD)/$(1)/reports/cells_$(3).txt
 
-.PHONY: check-placed check-slack cell-reports signoff-function signoff-early
+.PHONY: check-placed check-slack check-routed cell-reports signoff-function signoff-early
 
 # Placed setup WNS at SS within 5% of the period at each level
 PLACED_WNS_LIMIT_PS ?= -36
@@ -24,20 +20,40 @@ check-slack: $(BUILD)/$(SLICE)/place.odb $(BUILD)/$(TOP)/place.odb
 	 done; \
 	 exit $$status
 
-# Legal macros and cells, and every supply pin connected
-check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def
+# Routed slack at both corners and the router's rule check, misses
+# passing only where signoff/pending lists them
+check-routed: $(BUILD)/$(SLICE)/route.odb $(BUILD)/$(TOP)/route.odb
 	@status=0; \
-	 $(call check_placed,$(SLICE)) || status=1; \
-	 $(call check_placed,$(TOP)) || status=1; \
+	 for level in $(SLICE) $(TOP); do \
+	   python3 scripts/check_routed.py $(BUILD)/$$level/reports/route.summary --level $$level || status=1; \
+	 done; \
+	 exit $$status
+
+# Legal macros and cells, and every supply pin connected
+check_placed = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(2).def \
+  CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" \
+  $(CHECK_PNR) scripts/check_placed.tcl
+check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def
+	@status=0; \
+	 for level in $(SLICE) $(TOP); do \
+	   for stage in place final; do \
+	     $(call check_placed,$$level,$$stage) || status=1; \
+	   done; \
+	 done; \
 	 exit $$status
 
 # Cell-list compliance and Vt mix of every netlist and database
-cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def
+cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def \
+		$(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.v $(BUILD)/$(TOP)/final.v
 	@status=0; \
 	 $(call cell_report,$(SLICE),$(NETLIST_$(SLICE)),synth) || status=1; \
 	 $(call cell_report,$(TOP),$(NETLIST_$(TOP)),synth) || status=1; \
 	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/place.def,place) || status=1; \
 	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/place.def,place) || status=1; \
+	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/final.v,final_netlist) || status=1; \
+	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/final.v,final_netlist) || status=1; \
+	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/final.def,final) || status=1; \
+	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/final.def,final) || status=1; \
 	 exit $$status
 
 # Bench and mutants at the top, design rules at both levels
@@ -50,12 +66,12 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
-ci:: signoff-function place check-floorplan check-placed check-slack cell-reports signoff-early
+ci:: signoff-function route gds check-floorplan check-placed check-slack check-routed cell-reports signoff-early
 
 # ------------------------------------------------------------------
 # Picture of the placed top for the README
 # ------------------------------------------------------------------
 .PHONY: image
-image: $(BUILD)/$(TOP)/place.def $(SLICE_LEF)
-	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(TOP))" IMAGE_DEF=$(BUILD)/$(TOP)/place.def \
-	  IMAGE_PNG=runs/idm_top_place.png klayout -zz -r scripts/layout_image.py
+image: $(BUILD)/$(TOP)/final.def $(SLICE_LEF)
+	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(TOP))" IMAGE_DEF=$(BUILD)/$(TOP)/final.def \
+	  IMAGE_PNG=runs/idm_top_route.png klayout -zz -r scripts/layout_image.py

@@ -119,6 +119,11 @@ $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	@touch $(3)
 endef
 
+# The slice's views need its SPEF, so a slice that cannot be extracted
+# stops the flow. The top is written and judged even then.
+route_spef_$(SLICE) := $(BUILD)/$(SLICE)/final.spef
+route_spef_$(TOP)   :=
+
 $(foreach level,$(SLICE) $(TOP),\
   $(eval $(call stage,$(level),floorplan,$(BUILD)/$(level)/floorplan.odb,floorplan,$(FLOW_CORNER)))\
   $(eval $(call stage,$(level),pdn,$(BUILD)/$(level)/pdn.odb,pdn,$(FLOW_CORNER)))\
@@ -126,7 +131,7 @@ $(foreach level,$(SLICE) $(TOP),\
   $(eval $(call stage,$(level),place,$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.def,place,$(FLOW_CORNER)))\
   $(eval $(call stage,$(level),cts,$(BUILD)/$(level)/cts.odb,cts,$(FLOW_CORNER)))\
   $(eval $(call stage,$(level),route,$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/final.def \
-    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef,route,$(FLOW_CORNER))))
+    $(BUILD)/$(level)/final.v $(route_spef_$(level)),route,$(FLOW_CORNER))))
 
 # Each timing model is written in a session of its own corner: with
 # several corners loaded, every model would take the slow clock-to-output.
@@ -169,13 +174,16 @@ FORCE:
 # Floorplan check
 # ------------------------------------------------------------------
 
+# Utilization and channels are judged on the routed layout, which holds
+# the tree, the hold buffers and the repairs.
+
 # $(call check_floorplan,LEVEL)
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def \
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/final.def \
   CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" CHECK_ABSTRACT=$(SLICE_LEF) \
   $(CHECK_PNR) scripts/check_floorplan.tcl
 
 # Both levels are checked before the verdict.
-check-floorplan: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_LEF)
+check-floorplan: $(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(SLICE_LEF)
 	@status=0; \
 	 $(call check_floorplan,$(SLICE)) || status=1; \
 	 $(call check_floorplan,$(TOP)) || status=1; \

@@ -15,6 +15,7 @@ CHECKS = [
     ("setup_wns_ps", "routed_setup", lambda value: value >= 0.0, "setup WNS {:.1f} ps"),
     ("hold_wns_ps", "routed_hold", lambda value: value >= 0.0, "hold WNS {:.1f} ps"),
     ("router_violations", "router_violations", lambda value: value == 0, "{:.0f} router violations"),
+    ("extracted", "router_violations", lambda value: value == 1, "extraction {:.0f} (1: extracted)"),
 ]
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -44,19 +45,24 @@ try:
 except FileNotFoundError:
     pass
 
-failed = False
+# A key is met when every figure under it passes.
+results = {}
 for figure, suffix, passes, text in CHECKS:
     if figure not in figures:
         sys.exit(f"{args.summary}: no {figure}")
     key = f"{args.level}_{suffix}"
     value = figures[figure]
-    described = text.format(value)
-    if passes(value):
-        if key in pending:
-            print(f"{args.level}: {described}: met, but {key} is listed in {args.pending}; remove the row")
-            failed = True
-        else:
-            print(f"{args.level}: {described}: pass")
+    results.setdefault(key, []).append((passes(value), text.format(value)))
+
+failed = False
+for key, items in results.items():
+    described = ", ".join(text for _, text in items)
+    met = all(ok for ok, _ in items)
+    if met and key in pending:
+        print(f"{args.level}: {described}: met, but {key} is listed in {args.pending}; remove the row")
+        failed = True
+    elif met:
+        print(f"{args.level}: {described}: pass")
     elif key in pending:
         print(f"{args.level}: {described}: listed miss ({key})")
     else:

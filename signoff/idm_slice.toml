@@ -49,6 +49,11 @@ model = ["sim/fakeram_256x128.sv"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# the top's staging store, for the bench, which runs the whole block
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
@@ -57,3 +62,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained in the layout flow"
+
+# ------------------------------------------------------------------
+# Registers that synthesis joined
+# ------------------------------------------------------------------
+# The branch-metric unit's registers are joined and recoded by
+# synthesis where they are equal or complementary from reset on, which
+# the register-by-register comparison cannot follow. The whole routed
+# netlist is proved equal to the RTL by the equivalence step
+# (tools/README.rst, section 5).
+[[retimed]]
+registers = ["u_bm.*"]
+reason    = "synthesis joins equal and complementary branch-metric registers; the equivalence step proves the routed netlist equal to the RTL"
