@@ -149,6 +149,7 @@ module idm_tb;
   int          g_ta [GMAX][4];
   bit          g_withhold [GMAX][3];
   bit          g_grid [GMAX];
+  bit          g_weak [GMAX];
   int          g_ncand [GMAX];
   logic [31:0] g_cand [GMAX][NCAND];
   int          g_alive [GMAX];
@@ -395,6 +396,19 @@ module idm_tb;
       src_frame[n] = {8'(32 * gray_level(bits[6], bits[7])), 8'(32 * gray_level(bits[4], bits[5])),
                       8'(32 * gray_level(bits[2], bits[3])), 8'(32 * gray_level(bits[0], bits[1]))};
       src_frame_bits[n] = bits;
+    end
+  endfunction
+
+  // Samples uniform in -16 to 16 and unrelated to the bits sent. Block
+  // correlations then stay small, so the branch metrics are graded rather
+  // than saturated, and small values meet strong priors in the demapper.
+  function automatic void gen_weak_frame();
+    for (int n = 0; n < 1024; n++) begin
+      logic [31:0] word;
+      for (int d = 0; d < 4; d++)
+        word[8*d +: 8] = 8'(int'(rnd_sym() % 33) - 16);
+      src_frame[n] = word;
+      src_frame_bits[n] = rnd_sym()[7:0];
     end
   endfunction
 
@@ -936,6 +950,7 @@ module idm_tb;
     end
     if (src_beat == 0) begin
       if (g_grid[src_group]) gen_grid_frame();
+      else if (g_weak[src_group]) gen_weak_frame();
       else gen_frame(src_group);
     end
     for (int s = 0; s < 8; s++) begin
@@ -1465,6 +1480,24 @@ module idm_tb;
              t0, t1, passes, count > 0 ? sum / count : 0, worst);
     $display("FIGURE line_symbols_per_kcycle %0d", (passes * 4096 * 1000 / 3) / (t1 - t0 + 1));
     $display("FIGURE loaded_turnaround_cycles %0d", worst);
+
+    // Weak groups after the window, at BM_SHIFT 1, LLR_SHIFT 2 and
+    // PRIOR_GAIN 15. The first runs under random llr_ready, so that the
+    // stall buffer replays beats. The others get priors with 25% idle
+    // cycles, so that a stream outlasts the pass beside it and the next
+    // pass waits with the engine idle for its own block-0 decision.
+    cfg_write(cfg_word(1, 2, 15));
+    xfer_idle();
+    pri_delay = -1;
+    for (int g = 12; g < 16; g++) g_weak[g] = 1'b1;
+    rdy_mode = 1;
+    rdy_pct = 75;
+    src_limit = 13;
+    wait_done(13);
+    rdy_mode = 0;
+    pri_gap_pct = 25;
+    src_limit = 16;
+    wait_done(16);
   endtask
 
   task automatic run_turnaround();
@@ -1880,6 +1913,7 @@ module idm_tb;
       g_ncand[g] = 0;
       g_alive[g] = 0;
       g_grid[g] = 1'b0;
+      g_weak[g] = 1'b0;
       for (int p2 = 0; p2 < 4; p2++) begin
         g_t_first[g][p2] = -1;
         g_t_end[g][p2] = -1;
@@ -1910,7 +1944,7 @@ module idm_tb;
     rng_pri = seed_state(seed, 2);
     rng_port = seed_state(seed, 3);
     case (test)
-      "workload":  max_cycles = 16000;
+      "workload":  max_cycles = 22000;
       "rstsweep":  max_cycles = 90000;
       "corerst":   max_cycles = 14000;
       "stall":     max_cycles = 20000;
