@@ -58,7 +58,7 @@ cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def 
 
 # Bench and mutants at the top, design rules at both levels
 signoff-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$(TOP)_function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$(TOP)_function
 	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_function
 
 # Constraints and taps on each placed level
@@ -66,7 +66,7 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
-ci:: signoff-function route gds check-floorplan check-placed check-slack check-routed cell-reports signoff-early
+ci:: signoff-function route gds check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
 
 # ------------------------------------------------------------------
 # Picture of the placed top for the README

@@ -81,7 +81,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval inputs_model_$(corner) = \
   $$(BUILD)/$$(1)/route.odb $$(BUILD)/$$(1)/final.spef $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
 
 # $(call flow_env,LEVEL,CORNER)
-flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
   FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_TECH_LEF=$(TECH_LEF) \
   FLOW_LEFS="$(call lefs,$(1))" FLOW_LIBS="$(call libs,$(1),$(2))" FLOW_CORNER=$(2) \
   FLOW_FAST_LIBS="$(call libs,$(1),FF)" FLOW_HOOKS=$(FLOW_HOOKS) \
@@ -93,14 +93,15 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
 # ------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stage keeps a stamp with the sums of its inputs and its command;
+# Each stage keeps a stamp with the sums of its inputs and its command
+# (without the thread count, which does not change the results);
 # the stamp is rewritten only when that text differs, and the stage's
 # outputs depend on the stamp alone.
 #   $(call stage,LEVEL,STAGE,OUTPUTS,SCRIPT,CORNER)
 define stage
 $(BUILD)/$(1)/stamps/$(2).sha256: flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(call inputs_$(2),$(1)) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(PNR) $(PNR_FLAGS) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
+	@{ echo "$(PNR) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
 	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -108,7 +109,7 @@ $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1) $(2)"
 	@start=$$$$(date +%s); \
-	 if $(call flow_env,$(1),$(5)) $(PNR) $(PNR_FLAGS) flow/$(4).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	 if $(call flow_env,$(1),$(5)) FLOW_THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/$(4).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
 	   echo "$(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"; \
 	 else \
 	   tail -n 30 $(BUILD)/$(1)/logs/$(2).log; \
