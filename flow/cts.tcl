@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage place
 read_corners
+
+# Cells that repairs after placement may not pick
+if {[info exists late_dont_use]} {
+  set_dont_use $late_dont_use
+}
 read_constraints
 set_layers
 

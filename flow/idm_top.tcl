@@ -108,8 +108,9 @@ set clock_layers          {M4 M7}
 # Power grid
 # ------------------------------------------------------------------
 
-# M8 and M9 carry the mesh, fed at the M9 straps under the bumps (one a
-# rail every 40 um). M7 reaches the slices' M6 straps.
+# M8 and M9 carry the mesh, fed at the M9 straps under the bumps. M7
+# reaches the slices' M6 straps. At twice these pitches the slices' draw
+# dropped 3.4% across the top's grid at sign-off, against 2.5%.
 set pdn_pin_layers        {M9}
 set pdn_rails             {M1 M2}
 set rail_width            0.018
@@ -118,9 +119,9 @@ set rail_width            0.018
 set pdn_straps {
   M5  0.12   2.58   5.40   0.30
   M6  0.288  2.40   5.376  0.072
-  M7  0.544  4.496  10.08  1.00
-  M8  1.60   8.48   20.16  2.00
-  M9  1.60   8.48   20.16  2.00
+  M7  0.544  1.976  5.04   1.00
+  M8  1.60   3.44   10.08  2.00
+  M9  1.60   3.44   10.08  2.00
 }
 
 # The cut pitches keep V6 and V8 arrays at the spacing of the DRC deck.

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage cts
 read_corners
 
+# Cells that repairs after placement may not pick
+if {[info exists late_dont_use]} {
+  set_dont_use $late_dont_use
+}
+
 # The tree is built: clocks are propagated and the port budgets count
 # from its mean arrival.
 set ::clock_tree_built 1

@@ -35,11 +35,10 @@ check_placed = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(2).def \
   $(CHECK_PNR) scripts/check_placed.tcl
 check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def
 	@status=0; \
-	 for level in $(SLICE) $(TOP); do \
-	   for stage in place final; do \
-	     $(call check_placed,$$level,$$stage) || status=1; \
-	   done; \
-	 done; \
+	 $(call check_placed,$(SLICE),place) || status=1; \
+	 $(call check_placed,$(TOP),place) || status=1; \
+	 $(call check_placed,$(SLICE),final) || status=1; \
+	 $(call check_placed,$(TOP),final) || status=1; \
 	 exit $$status
 
 # Cell-list compliance and Vt mix of every netlist and database

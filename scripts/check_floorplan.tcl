@@ -402,8 +402,9 @@ foreach {kind layer} [list signal $signal_top clock $clock_top] {
   }
 }
 
+# Supply wires only: the signal wires' layers are judged by sign-off's
+# routing check.
 set supply_layers [dict create]
-set signal_high 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -411,12 +412,6 @@ foreach net [$block getNets] {
         if {![$wire isVia]} {
           dict incr supply_layers [[$wire getTechLayer] getName]
         }
-      }
-    }
-  } elseif {[set wire [$net getWire]] ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [layer_number $top_layer]} {
-        incr signal_high
       }
     }
   }
@@ -427,9 +422,6 @@ if {[llength $above] > 0} {
   fail "supply wires on $above, above $supply_layer"
 } else {
   pass "supply wires on $used, limit $supply_layer"
-}
-if {$signal_high > 0} {
-  fail "$signal_high signal wire shapes above $top_layer"
 }
 if {[dict exists $target power_mesh]} {
   foreach layer [dict get $target power_mesh] {

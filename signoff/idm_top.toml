@@ -92,3 +92,54 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained in the layout flow"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+# Where a scan chain changes between clk and pclk, the layout places a
+# latch that holds the shifted bit for half a cycle.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the chain's two clock changes, placed by the layout flow"
+
+# CFG takes pwdata[11:8], [6:4] and [3:0]; bit 7 and bits 31:12 are
+# reserved, ignored on write and read as zero (interface, registers).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata"]
+reason = "reserved bits of the APB write data (bit 7 and 31:12) are ignored on write"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.cfg_ack", "u_apb_regs.cfg_req", "u_apb_regs.cfg_valid", "u_apb_regs.sts_ack", "u_apb_regs.sts_req"]
+reason = "toggle request and acknowledge of the configuration and status transfers, and the core's configuration request level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.stage1"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_ctrl.u_apb_active_sync.stage1", "u_reset_ctrl.u_apb_sync.stage1"]
+modes  = ["func"]
+reason = "APB reset, synchronized into pclk, and into clk where it gates the core's take of a configuration transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.xfer_cfg", "u_apb_regs.xfer_flush"]
+to     = ["u_apb_regs.cfg_bm_shift", "u_apb_regs.cfg_llr_shift", "u_apb_regs.cfg_prior_gain", "u_apb_regs.flush"]
+reason = "transfer register held stable from the request toggle until the acknowledge returns; taken when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.sts_data"]
+to     = ["u_apb_regs.status"]
+reason = "status word held stable until pclk has synchronized the status request and taken it"

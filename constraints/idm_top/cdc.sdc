@@ -53,17 +53,12 @@ set_false_path -hold -from [get_ports {rst_n presetn}] -to $first_stages
 # Scan lockup latches
 # ------------------------------------------------------------------
 # Where a chain changes clock, a latch clocked by the clock of the flop
-# before it feeds the next flop's SI, so its output path ends in the
-# other clock. Present only in the layout.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-  # The path is used only in shift, where the latch holds its data for
-  # half a cycle; in func scan_en blocks it. Bounded like the others.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -through $lockup_outputs -to [get_clocks pclk]
-  # The latch closes for the high phase, which covers any skew, so hold has no meaning.
-  set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks pclk]
-  # The same for a change from pclk to clk.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -through $lockup_outputs -to [get_clocks clk]
-  # The latch closes for the high phase, which covers any skew, so hold has no meaning.
-  set_false_path -hold -from [get_clocks pclk] -through $lockup_outputs -to [get_clocks clk]
+# before it feeds the next flop's SI, so every path from a latch ends in
+# the other clock. The latches exist only in the layout.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  # The path carries data only in shift; bounded like the other crossings.
+  set_max_delay $crossing_delay -ignore_clock_latency -from $lockup_latches
+  # The latch holds the bit through the high phase of its clock, which covers any skew, so hold has no meaning.
+  set_false_path -hold -from $lockup_latches
 }
