@@ -614,7 +614,9 @@ macros and 9,976 um2 of cells, taps, clock tree and hold buffers. At 62%
 utilization this asks for a core of 34,456 um2. The slice side of
 188.16 um is the nearest multiple of the slice's M6 period (0.192 um),
 with a core of 34,547 um2 inside the 1.08 um margins. The routed slice at
-this outline has a utilization of 61.2% (run F1). The block outline
+this outline had a utilization of 62.0% (run F2). Repairs after placement
+were then kept off SLVT cells, to hold the SLVT share under 28%, and the
+larger LVT cells that they pick raised it to 64.2% (run F5). The block outline
 follows from the slices, the 10 um channels, the 5 um margins north and
 south, the 60 um west column and the 15 um east column: 461.32 x 396.32 um,
 or 182,830 um2 at an aspect ratio of 1.16:1.

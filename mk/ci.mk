@@ -5,7 +5,7 @@
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-cell_report = python3 scripts/cell_report.py $(2) --level $(1) \
+cell_report = python3 scripts/cell_report.py $(2) --level $(1) $(4) \
   --approved $(LIB_DIR)/approved_cells.txt --out $(BUILD)/$(1)/reports/cells_$(3).txt
 
 .PHONY: check-placed check-slack check-routed cell-reports signoff-function signoff-early
@@ -47,8 +47,8 @@ cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def 
 	@status=0; \
 	 $(call cell_report,$(SLICE),$(NETLIST_$(SLICE)),synth) || status=1; \
 	 $(call cell_report,$(TOP),$(NETLIST_$(TOP)),synth) || status=1; \
-	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/place.def,place) || status=1; \
-	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/place.def,place) || status=1; \
+	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/place.def,place,--checkpoint) || status=1; \
+	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/place.def,place,--checkpoint) || status=1; \
 	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/final.v,final_netlist) || status=1; \
 	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/final.v,final_netlist) || status=1; \
 	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/final.def,final) || status=1; \

@@ -8,10 +8,13 @@ Runs
 ====
 
 Every run that decided something is listed below, with its record where
-one was written. Setup figures are placement estimates at SS with ideal
-clocks, 5% derates and 21 ps uncertainty. Hold, DRC and routed overflow
-are not measured before the clock tree and routing, so those columns read
-"n/m" (not measured).
+one was written. Setup figures of the P runs are placement estimates at
+SS with ideal clocks, 5% derates and 21 ps uncertainty; those of the F
+runs are the flow's own timing on extracted wires after routing (setup
+at SS, hold at FF), which sign-off reads differently (its excerpts are in
+signoff_slice.txt and signoff_top.txt). Hold, DRC and routed overflow are
+not measured before the clock tree and routing, so those columns read
+"n/m" (not measured); DRC of the F runs is the router's marker count.
 
 ====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
 Run   Commit       Level      Stage         WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Cell area   Record
@@ -25,6 +28,10 @@ P3    f0ec1c3      idm_slice  placement     +7.6      0         n/m   0         
 P3    f0ec1c3      idm_top    placement     +45.8     0         n/m   382       n/m  1,781 um2   r04_placement_closure
 P4    72aef32      idm_slice  place, chains +6.1      0         n/m   0         n/m  8,689 um2   r05_scan_stitching
 P4    72aef32      idm_top    place, chains +50.1     0         n/m   227       n/m  1,819 um2   r05_scan_stitching
+F2    1edbb81      idm_slice  routed        0         0         0     0         0    10,030 um2  r06_routing_and_freeze
+F2    1edbb81      idm_top    routed        -305.5    -195.1    0     n/m       5    2,667 um2   r06_routing_and_freeze
+F5    b859c5b      idm_slice  routed        0         0         0     0         0    10,802 um2  r06_routing_and_freeze
+F5    b859c5b      idm_top    routed        -445.5    -264.4    -3.2  n/m       4    2,981 um2   r06_routing_and_freeze
 ====  ===========  =========  ============  ========  ========  ====  ========  ===  ==========  ================
 
 The top's overflow is the global-route estimate made at placement. The

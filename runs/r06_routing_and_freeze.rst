@@ -11,8 +11,8 @@ Both levels now run from the netlist to a routed, filled and extracted
 layout and a merged GDS (flow/cts.tcl, flow/route.tcl, scripts/def2gds.py).
 The slice's views are written from the routed slice and its SPEF, one
 corner a session. This record gives the causes and fixes of each step in
-the order they were found. The final figures are those of run F2 (commit
-1edbb81); the sign-off excerpts are in runs/signoff_slice.txt and
+the order they were found. The final figures are those of run F5 (commit
+b859c5b); the sign-off excerpts are in runs/signoff_slice.txt and
 runs/signoff_top.txt.
 
 Clock tree
@@ -61,7 +61,8 @@ RTL freeze
 The slice outline comes from the routed slice at the 200 x 200 um first
 outline: 11,387 um2 of macros and 9,976 um2 of cells at 54.7% asked for a
 core of 34,456 um2 at 62%. The slice is now 188.16 x 188.16 um, a whole
-number of its M6 periods, and its routed utilization is 62.0% (F2). The
+number of its M6 periods, and its routed utilization was 62.0% (F2) and
+is 64.2% (F5), after the SLVT change below. The
 block is 461.32 x 396.32 um, 182,830 um2, at an aspect ratio of 1.16:1.
 Two RTL changes came from the four-state reset simulation of the netlists
 before the freeze (commit e2ab9cf); none came after it.
@@ -69,19 +70,29 @@ before the freeze (commit e2ab9cf); none came after it.
 Results
 =======
 
-The figures of the flow's own reports follow (run F2, commit 1edbb81;
-setup at SS and hold at FF on extracted wires).
+Run F2 met timing in the slice but left it at 36.7% SLVT instances
+against the 28% cap (24.7% after placement): the tree and the repairs
+after it swapped cells to SLVT. Repairs after placement now pick no SLVT
+cell in the slice; run F5 has 4.9% SLVT, meets timing, and reaches 64.2%
+utilization with the larger LVT cells. At the top, the mesh on M7 to M9
+went to half its pitch after sign-off read 3.4% of static drop against
+2.5%. The figures of the flow's own reports follow (setup at SS and hold
+at FF on extracted wires; for the F5 top, on the global routes, since
+extraction refused its shorts).
 
-==========  ========  ========  =========  ======  ===========  ========
-Level       Setup     Hold      Router     Util.   Cell area    Chains
-            WNS (ps)  WNS (ps)  markers
-==========  ========  ========  =========  ======  ===========  ========
-idm_slice   0         0         0          62.0%   10,030 um2   24 x 382
-idm_top     -305.5    0         5          82.9%   2,667 um2    8 x 294-5
-==========  ========  ========  =========  ======  ===========  ========
+==========  ======  ========  ========  =======  ======  ==========  =====
+Level       Run     Setup     Hold      Router   Util.   Cell area   SLVT
+                    WNS (ps)  WNS (ps)  markers
+==========  ======  ========  ========  =======  ======  ==========  =====
+idm_slice   F2      0         0         0        62.0%   10,030 um2  36.7%
+idm_slice   F5      0         0         0        64.2%   10,802 um2  4.9%
+idm_top     F2      -305.5    0         5        82.9%   2,667 um2   17.7%
+idm_top     F5      -445.5    -3.2      4        83.1%   2,981 um2   n/m
+==========  ======  ========  ========  =======  ======  ==========  =====
 
-The top misses setup by about 300 ps on three kinds of path, none of
-which the layout can close on its own.
+The chains are 24 x 382 flops in each slice and 8 x 294 to 295 at the
+top. The flow reads the top about 300 to 450 ps short of setup on three kinds
+of path, none of which the layout can close on its own.
 
 - Prior lanes of the west slices: from the east ports through 230 um of
   horizontal channel to the turn registers, about 640 ps where 330 are

@@ -252,6 +252,8 @@ def main():
     parser.add_argument("--approved", required=True, help="approved_cells.txt")
     parser.add_argument("--units", action="store_true", help="add instance counts by unit")
     parser.add_argument("--out", help="report file (also printed)")
+    parser.add_argument("--checkpoint", action="store_true",
+                        help="an intermediate layout: the SLVT share is reported, not judged")
     args = parser.parse_args()
 
     if args.out and os.path.exists(args.out):
@@ -289,7 +291,9 @@ def main():
         failures.append(f"{sum(off_list.values())} off-list instances")
     if total == 0:
         failures.append("no standard cell to count")
-    if slvt_share > SLVT_LIMIT_PERCENT:
+    # A placement is a step on the way: its Vt mix is reported, and the cap
+    # is judged on the netlists and the routed database.
+    if slvt_share > SLVT_LIMIT_PERCENT and not args.checkpoint:
         failures.append(f"SLVT share {slvt_share:.1f}% over {SLVT_LIMIT_PERCENT:.0f}%")
 
     title = f"Cell list and Vt mix: {args.level}"
