@@ -103,6 +103,12 @@ of path, none of which the layout can close on its own.
 - Prior stream control (stream_tag, lane_slot) from the east column to
   all four slices and the scheduler.
 
+Sign-off reads the F5 top closer: setup -146.8 ps at SS on 232 ends,
+all on paths from the ports sym_valid, llr_ready and pri_data into the
+top's first registers and clock gates, and hold met at every corner. On
+an earlier layout (F4) the flat timing check read the boundary paths
+within 93 ps (runs/checks_layout.txt).
+
 Each needs an RTL change after the freeze, with this record as its reason:
 a pipeline stage on the prior lanes at the east column (the turnaround
 has 6 cycles in hand), a load decision that does not pass the clock
