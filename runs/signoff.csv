@@ -1,0 +1,31 @@
+name,figure,value
+idm_slice,bench_line_symbols_per_kcycle,5333
+idm_slice,bench_loaded_turnaround_cycles,295
+idm_slice,cell_area_um2,10663.3
+idm_slice,core_area_um2,34546.9
+idm_slice,die_area_um2,35404.2
+idm_slice,excepted_endpoints,0
+idm_slice,exceptions,2
+idm_slice,hold_slack_ns,0.017724
+idm_slice,period_ns,0.714
+idm_slice,power_mw,96.8061
+idm_slice,setup_slack_ns,0.057424
+idm_slice,synth_cells,52521
+idm_slice,timed_endpoints,39304
+idm_slice,wire_length_um,464086
+idm_top,bench_line_symbols_per_kcycle,5333
+idm_top,bench_loaded_turnaround_cycles,295
+idm_top,bench_turnaround_cycles,32
+idm_top,cell_area_um2,2694.46
+idm_top,core_area_um2,180856
+idm_top,die_area_um2,182830
+idm_top,excepted_endpoints,108
+idm_top,exceptions,14
+idm_top,hold_slack_ns,0.009796
+idm_top,max_delays_ns,0.714
+idm_top,period_ns,0.714
+idm_top,power_mw,47.4152
+idm_top,setup_slack_ns,-0.146835
+idm_top,synth_cells,5989
+idm_top,timed_endpoints,14554
+idm_top,wire_length_um,546246
