@@ -39,3 +39,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_64x256 = 3.0
+
+# outline fixed at RTL freeze: 188.16 x 188.16 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35405

@@ -102,3 +102,8 @@ min = 5300
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 38
+
+# outline fixed at RTL freeze: 461.32 x 396.32 um, aspect 1.16:1
+[[goal]]
+figure = "die_area_um2"
+max = 182831
