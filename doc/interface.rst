@@ -50,8 +50,12 @@ scan_in         in   104    south  clk    chain inputs, mode shift
 scan_out        out  104    south  clk    chain outputs, mode shift
 ==============  ===  =====  =====  =====  ===========================================
 
-Outputs are driven from registers. llr_valid, llr_sof, llr_tag, llr_pass
-and llr_data hold their values while llr_valid is high and llr_ready low.
+Every input lands in a register at its pin, and the ready inputs load
+only a few registers there. Outputs are driven from registers, except
+llr_sof, llr_tag, llr_pass and llr_data, which are selected from the two
+entries of the llr output buffer by a register. llr_valid, llr_sof,
+llr_tag, llr_pass and llr_data hold their values while llr_valid is high
+and llr_ready low.
 
 2 Slice ports
 =============

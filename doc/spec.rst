@@ -325,7 +325,8 @@ planned chain is listed below.
 =============================================  ======
 Step                                           Cycles
 =============================================  ======
-prior input register and lane split            1
+prior input register at the port pins          1
+prior lane register at the slice's pins        1
 top-to-slice register                          1
 soft symbol, in parallel with the store read   1
 complex multiply and block accumulation        3
@@ -334,8 +335,8 @@ backward recursion, blocks 15 to 1             15
 block-0 decision                               2
 rotation (symbol read issued in advance)       2
 demapper                                       3
-slice output register and llr output register  2
-total                                          32
+slice output register and llr output buffer    2
+total                                          33
 =============================================  ======
 
 Under load a pass waits for the engine, because passes run whole. The
@@ -439,15 +440,19 @@ held when its pass 1 was commanded.
 8.3 LLR link
 ------------
 
-Each LLR beat leaves a slice with a 4-bit sequence number. The top loads
-its llr output register only with the beat whose number it expects, and
-only when that register is empty or being emptied at the port, and
-returns the number it expects next on llr_next, registered. A slice keeps
-every beat from llr_next onward in its 16-entry stall buffer. When the
-beat it presented three cycles earlier has not been taken (llr_next still
-equals that beat's number), it presents beats again from llr_next. A drop
-of llr_ready therefore costs at most four cycles after it rises again,
-and no beat is lost or repeated at the port.
+Each LLR beat leaves a slice with a 4-bit sequence number. The top's llr
+output buffer has two entries and presents the older one at the port. The
+top loads a free entry only with the beat whose number it expects, and
+returns the number it expects next on llr_next, registered. Whether an
+entry is free is decided from the buffer's fill count at the start of the
+cycle, so the load never waits for llr_ready, and llr_ready itself loads
+only the buffer's read select, its fill count, llr_valid and the port's
+beat counter, each through a register at the pin. A slice keeps every
+beat from llr_next onward in its 16-entry stall buffer. When the beat it
+presented three cycles earlier has not been taken (llr_next still equals
+that beat's number), it presents beats again from llr_next. A drop of
+llr_ready therefore costs at most four cycles after it rises again, and
+no beat is lost or repeated at the port.
 
 9 Top
 =====
@@ -461,12 +466,17 @@ SYM_SOF_ERR and starts a new frame in the same position of the group. A
 beat without sym_sof outside a frame is dropped and sets SYM_SOF_ERR.
 Frames 0 and 1 of a group are written to u_stage0 and frames 2 and 3 to
 u_stage1, at word 128 f + beat, where f is the frame's position modulo 2.
+Each input of the symbol port lands in a register at its pin, and the
+framing acts on the registered beat in the next cycle.
 A staging macro accepts frames only while empty or filling. When full, it
 is read to its two slices, one word a cycle alternately for each frame, at
 128 bits a cycle to each slice. The group takes the lowest free tag when
 u_stage0's read starts. sym_ready is low while the macro that the next
 beat needs is not accepting, during a core reset, and until the
-configuration has arrived after one.
+configuration has arrived after one. Because the beat in the input
+register is framed one cycle after it was taken, sym_ready looks one beat
+further ahead: where the beat now at the port may end a frame, sym_ready
+is also low while the macro of the following frame is not accepting.
 
 9.2 Priors and LLRs
 -------------------
@@ -480,11 +490,18 @@ abandoned tag still awaits priors. A beat without pri_sof outside a
 stream is dropped and sets PRI_SOF_ERR. pri_tag is read only on the beat
 with pri_sof.
 
-The llr output register holds one beat of all four lanes, with llr_sof,
-llr_tag and llr_pass taken from lane 0. The top compares the valid, start,
-tag, pass and sequence fields of the four lanes on every beat that it
-takes and sets LOCKSTEP_ERR on a difference. It counts the beats of each
-pass at the port, and the 256th marks the pass done.
+Each input of the prior port lands in a register at its pin, and the
+stream checks act on the registered beat. Each slice has its own lane
+register and its own copy of the stream controls (valid, start, tag and
+slot), placed at that slice's pins, so the lanes of the west slices cross
+the channel from the east column in a cycle of their own.
+
+Each entry of the llr output buffer holds one beat of all four lanes,
+with llr_sof, llr_tag and llr_pass taken from lane 0. The top compares the
+valid, start, tag, pass and sequence fields of the four lanes on every
+beat that it takes and sets LOCKSTEP_ERR on a difference. It counts the
+beats of each pass at the port, from a register of each transfer, and the
+256th marks the pass done.
 
 9.3 Configuration and status transfer
 -------------------------------------
