@@ -17,7 +17,11 @@ stated. No requirement was eased. The last column names the bench run
 Findings 10 to 13 come from a second reading of the plan, made after the
 specification was written. Where the specification had already settled
 the case, the fix names its section and the run shows that the RTL
-follows it.
+follows it. Findings 14 to 20 come from a reading of the changed
+specification after RTL freeze (port inputs registered at their pins, a
+lane register and stream controls for each slice, a two-entry LLR output
+buffer), made before the RTL was changed. Runs T1 and later are named in
+runs/README.rst.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +120,8 @@ follows it.
      - Already settled: every beat carries a sequence number, the top
        loads only the beat it expects, and the slices keep every beat
        from llr_next on and present again from there (specification
-       section 8.3). No flop is added at the top.
+       section 8.3). No flop was added at the top for this; the later
+       two-entry output buffer (finding 15) keeps the same replay.
      - bench run ``stall``, link sweep: drops of 1 to 20 cycles with
        beat N held and N+1 presented, each followed by a second drop 0
        to 4 cycles after the rise; every beat checked once and in order,
@@ -159,3 +164,67 @@ follows it.
      - bench run ``turnaround``, grid group: every point of both
        polarizations at every lane and position, LLR signs checked
        against the table, not the model.
+   * - 14
+     - The stream check acts on the registered prior beat in the east
+       column but needs each tag's awaiting state and slot from the
+       scheduler in the west column, and its result must reach the
+       stream controls at the west slices' pins in the same cycle: two
+       block crossings and the check in one 714 ps cycle.
+     - high
+     - Kept as specified and judged on the layout: sign-off of run T1
+       found no failing path through the stream check. If flat timing
+       finds one, the check's decision is registered in the east column
+       (turnaround 34 of 38).
+     - sign-off slack and the flat timing check (mk/checks.mk) on each
+       layout after T1.
+   * - 15
+     - The load still runs from lane 1's sequence number through the
+       compare with llr_next into the clock gates of the output
+       register's entries; only llr_ready left that path.
+     - medium
+     - Kept: the gates are clocked with the slices' registers (the top's
+       tree is built against the slice's insertion), and sign-off of run
+       T1 found no failing path on it.
+     - sign-off slack and the boundary clock check on each layout after
+       T1.
+   * - 16
+     - "Every input lands in a register at its pin" contradicts the
+       unregistered scan ports and the APB access that completes in its
+       first cycle, and "through a register at the pin" reads as a
+       registered llr_ready, with which a beat is taken twice.
+     - medium
+     - The interface names only the symbol, prior and LLR ports, and says
+       that llr_ready drives the next-state logic of the listed registers
+       in the cycle of the transfer.
+     - bench runs ``stall`` and ``workload``: every beat checked once
+       and in order under random llr_ready.
+   * - 17
+     - A beat counter fed by a transfer register and the port's fields a
+       cycle later sees pass B's llr_sof instead of pass A's last beat at
+       full rate, misses A's end, and A's priors are dropped.
+     - low
+     - llr_sof and llr_tag are registered in every cycle with the
+       transfer (specification section 9.2).
+     - bench run ``workload``: passes back to back at full rate, every
+       prior stream taken.
+   * - 18
+     - The two-entry output buffer is a resource shared by the link load
+       and the port read, with no row in the interface's table of
+       meeting requests.
+     - low
+     - Row added: the two never meet on one entry.
+     - assertions a_llr_fill and a_llr_stable in the RTL, in every bench
+       run.
+   * - 19
+     - sym_ready's look-ahead was worded on the beat at the port, which
+       the bench cannot predict.
+     - low
+     - Worded on the frame state: 127 beats held, counting the beat in
+       the input register (specification section 9.1).
+     - bench run ``symsof``.
+   * - 20
+     - One read select driving 645 output multiplexers along the 396 um
+       east edge must fit in 714 - 320 - 21 = 373 ps.
+     - low
+     - One read select copy per lane and one for the beat fields.
+     - sign-off slack on the output ports.

@@ -3,9 +3,9 @@
    interface.rst : ports and registers of both levels
    ------------------------------------------------------------------
 
-=========================================
+==========================================
 Grasmere-IDM iterative demapper: interface
-=========================================
+==========================================
 
 1 Top-level ports
 =================
@@ -50,12 +50,16 @@ scan_in         in   104    south  clk    chain inputs, mode shift
 scan_out        out  104    south  clk    chain outputs, mode shift
 ==============  ===  =====  =====  =====  ===========================================
 
-Every input lands in a register at its pin, and the ready inputs load
-only a few registers there. Outputs are driven from registers, except
-llr_sof, llr_tag, llr_pass and llr_data, which are selected from the two
-entries of the llr output buffer by a register. llr_valid, llr_sof,
-llr_tag, llr_pass and llr_data hold their values while llr_valid is high
-and llr_ready low.
+Every input of the symbol, prior and LLR ports lands in a register at its
+pin. llr_ready drives, in the cycle of the transfer, only the next-state
+logic of the llr output buffer's read select copies (one per lane and one
+for the beat fields), its fill count, llr_valid and a transfer register,
+all placed at its pin. The APB and scan ports are not registered at the
+pin (sections 3 and 11 of the specification). Outputs are driven from
+registers, except llr_sof, llr_tag, llr_pass and llr_data, which are
+selected from the two entries of the llr output buffer by the read select
+copies. llr_valid, llr_sof, llr_tag, llr_pass and llr_data hold their
+values while llr_valid is high and llr_ready low.
 
 2 Slice ports
 =============
@@ -147,6 +151,9 @@ read burst                                 written in the first cycle without a 
                                            burst never waits
 staging macro: write and read              never in one cycle; a macro fills only while
                                            empty
+llr output buffer: link load and port      never on one entry: a load writes entry (read
+read                                       select + fill count) mod 2, and only while the
+                                           fill count is below 2
 prior stream for a tag that awaits none    accepted (pri_ready stays high), dropped,
 (early, late or mislabelled)               PRI_TAG_ERR set; the loop goes on
 prior stream while another is open         the open stream is abandoned, PRI_SOF_ERR set,

@@ -35,15 +35,15 @@ with priors. Each polarization has its own trellis.
 
 The throughput follows from the pass rate, as the table shows.
 
-======================================================  ===========
-Quantity                                                Value
-======================================================  ===========
+========================================================  ===========
+Quantity                                                  Value
+========================================================  ===========
 Symbols demapped per slice and cycle (SYMBOLS_PER_CYCLE)  4
-Cycles per pass of one frame                            256
-Line symbols per cycle, block (4 slices, 3 passes)      16/3 = 5.33
-Required for 118 GBd over 16 blocks                     5.27
-Clock period                                            714 ps
-======================================================  ===========
+Cycles per pass of one frame                              256
+Line symbols per cycle, block (4 slices, 3 passes)        16/3 = 5.33
+Required for 118 GBd over 16 blocks                       5.27
+Clock period                                              714 ps
+========================================================  ===========
 
 SYMBOLS_PER_CYCLE is a parameter of the RTL package with an accepted range
 of 2 to 4. Only the value 4 is built and verified, because the port widths
@@ -214,11 +214,11 @@ polarization at a time:
 with cos128 and sin128 the constants below (128 cos and 128 sin of the
 state's phase, rounded to the nearest integer).
 
-=========  ===  ===  ==  ==  ===  ===  ===  ===  ====  ====  ===  ===  ====  ===  ==  ===
-k          0    1    2   3   4    5    6    7    8     9     10   11   12    13   14  15
-cos128[k]  128  118  91  49  0    -49  -91  -118 -128  -118  -91  -49  0     49   91  118
-sin128[k]  0    49   91  118 128  118  91   49   0     -49   -91  -118 -128  -118 -91 -49
-=========  ===  ===  ==  ==  ===  ===  ===  ===  ====  ====  ===  ===  ====  ===  ==  ===
+=========  ===  ===  ==  ===  ===  ===  ===  ====  ====  ====  ===  ====  ====  ====  ===  ===
+k          0    1    2   3    4    5    6    7     8     9     10   11    12    13    14   15
+cos128[k]  128  118  91  49   0    -49  -91  -118  -128  -118  -91  -49   0     49    91   118
+sin128[k]  0    49   91  118  128  118  91   49    0     -49   -91  -118  -128  -118  -91  -49
+=========  ===  ===  ==  ===  ===  ===  ===  ====  ====  ====  ===  ====  ====  ====  ===  ===
 
 Pass 1 uses phase 0 for every block, which leaves each symbol unchanged.
 
@@ -445,9 +445,10 @@ output buffer has two entries and presents the older one at the port. The
 top loads a free entry only with the beat whose number it expects, and
 returns the number it expects next on llr_next, registered. Whether an
 entry is free is decided from the buffer's fill count at the start of the
-cycle, so the load never waits for llr_ready, and llr_ready itself loads
-only the buffer's read select, its fill count, llr_valid and the port's
-beat counter, each through a register at the pin. A slice keeps every
+cycle, so the load never waits for llr_ready. In the cycle of a transfer,
+llr_ready drives only the next-state logic of the read select copies (one
+per lane and one for the beat fields), the fill count, llr_valid and a
+transfer register, all placed at its pin. A slice keeps every
 beat from llr_next onward in its 16-entry stall buffer. When the beat it
 presented three cycles earlier has not been taken (llr_next still equals
 that beat's number), it presents beats again from llr_next. A drop of
@@ -475,8 +476,9 @@ u_stage0's read starts. sym_ready is low while the macro that the next
 beat needs is not accepting, during a core reset, and until the
 configuration has arrived after one. Because the beat in the input
 register is framed one cycle after it was taken, sym_ready looks one beat
-further ahead: where the beat now at the port may end a frame, sym_ready
-is also low while the macro of the following frame is not accepting.
+further ahead: while the frame in progress holds 127 beats, counting the
+beat in the input register, sym_ready is also low while the macro of the
+following frame is not accepting, whatever the beat at the port.
 
 9.2 Priors and LLRs
 -------------------
@@ -500,8 +502,9 @@ Each entry of the llr output buffer holds one beat of all four lanes,
 with llr_sof, llr_tag and llr_pass taken from lane 0. The top compares the
 valid, start, tag, pass and sequence fields of the four lanes on every
 beat that it takes and sets LOCKSTEP_ERR on a difference. It counts the
-beats of each pass at the port, from a register of each transfer, and the
-256th marks the pass done.
+beats of each pass at the port a cycle after each transfer, from a
+transfer register and from llr_sof and llr_tag registered in every cycle,
+and the 256th marks the pass done.
 
 9.3 Configuration and status transfer
 -------------------------------------
