@@ -91,7 +91,7 @@ Target                     Measurement                                       Lim
 ``check-flat-timing``      setup and hold at SS and FF, modes func and       no negative slack
                            shift, top and slices linked flat and again
                            with the slice timing models
-``check-boundary-clock``   mean clock arrival at the registers of each      30 ps spread (project's
+``check-boundary-clock``   mean clock arrival at the registers of each       30 ps spread (project's
                            slice and at the top's boundary registers,        own limit)
                            mode func, SS, TT and FF
 ``check-ir-shift``         static drop on VDD and VSS of each level in       0.5% in the slice, 2.5%

@@ -3,9 +3,9 @@
    r04_placement_closure.rst : top crossings and placement repair
    ------------------------------------------------------------------
 
-=============================================
+===============================================
 R04 Top crossings and setup repair at placement
-=============================================
+===============================================
 
 After R03 the top still missed by -226 ps (overflow 2,477). The register
 placement by query of R03 followed the first slice pin that it found from
