@@ -26,15 +26,19 @@ module idm_pri_split (
   output logic         tag_error,
   output logic         sof_error,
 
-  // prior streams to the slices
-  output logic         lane_valid,
-  output logic         lane_sof,
-  output logic [1:0]   lane_tag,
-  output logic [1:0]   lane_slot,
+  // prior streams to the slices, one set of controls per slice
+  output logic [3:0]   lane_valid,
+  output logic [3:0]   lane_sof,
+  output logic [7:0]   lane_tag,
+  output logic [7:0]   lane_slot,
   output logic [511:0] lane_data
 );
 
-  logic       take;
+  logic         in_take;
+  logic         in_sof;
+  logic [1:0]   in_tag;
+  logic [511:0] in_data;
+
   logic [3:0] pass_mask;
   logic [3:0] done_mask;
   logic [3:0] awaits;
@@ -54,7 +58,20 @@ module idm_pri_split (
   logic       beat_tag_error;
   logic       beat_sof_error;
 
-  assign take = pri_valid & pri_ready;
+  // input register, at the port pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_take <= 1'b0;
+    end else begin
+      in_take <= pri_valid & pri_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_sof <= pri_sof;
+    in_tag <= pri_tag;
+    in_data <= pri_data;
+  end
 
   // The scheduler's state lags the port by one cycle, so the pass that
   // ended and the stream that ended last cycle are applied here.
@@ -73,16 +90,16 @@ module idm_pri_split (
     beat_last = 1'b0;
     beat_tag_error = 1'b0;
     beat_sof_error = 1'b0;
-    if (take) begin
-      if (pri_sof) begin
+    if (in_take) begin
+      if (in_sof) begin
         beat_sof_error = open;
-        beat_tag_error = ~awaits[pri_tag];
-        beat_forward = awaits[pri_tag];
+        beat_tag_error = ~awaits[in_tag];
+        beat_forward = awaits[in_tag];
         open_next = 1'b1;
         count_next = 8'd1;
-        forward_next = awaits[pri_tag];
-        tag_next = pri_tag;
-        slot_next = tag_slots[2*pri_tag +: 2];
+        forward_next = awaits[in_tag];
+        tag_next = in_tag;
+        slot_next = tag_slots[2*in_tag +: 2];
       end else if (open) begin
         beat_forward = forward & ~flush;
         count_next = count + 8'd1;
@@ -106,7 +123,7 @@ module idm_pri_split (
       stream_done <= 1'b0;
       tag_error <= 1'b0;
       sof_error <= 1'b0;
-      lane_valid <= 1'b0;
+      lane_valid <= 4'b0000;
       pri_ready <= 1'b0;
     end else begin
       open <= open_next;
@@ -117,17 +134,17 @@ module idm_pri_split (
       stream_done <= beat_last;
       tag_error <= beat_tag_error;
       sof_error <= beat_sof_error;
-      lane_valid <= beat_forward;
+      lane_valid <= {4{beat_forward}};
       pri_ready <= cfg_valid;
     end
   end
 
-  // prior input register, split by lane at the slice pins
+  // lane registers at the slice pins
   always_ff @(posedge clk) begin
-    lane_sof <= pri_sof;
-    lane_tag <= tag_next;
-    lane_slot <= slot_next;
-    lane_data <= pri_data;
+    lane_sof <= {4{in_sof}};
+    lane_tag <= {4{tag_next}};
+    lane_slot <= {4{slot_next}};
+    lane_data <= in_data;
   end
 
 endmodule

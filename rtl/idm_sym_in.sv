@@ -23,7 +23,10 @@ module idm_sym_in (
   output logic         sof_error
 );
 
-  logic       take;
+  logic         in_take;
+  logic         in_sof;
+  logic [255:0] in_data;
+
   logic       in_frame;
   logic [6:0] beat;
   logic [1:0] position;
@@ -34,10 +37,24 @@ module idm_sym_in (
   logic       write;
   logic       frame_end;
   logic       error;
+  logic       may_end;
+  logic [1:0] position_after;
 
-  assign take = sym_valid & sym_ready;
+  // input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_take <= 1'b0;
+    end else begin
+      in_take <= sym_valid & sym_ready;
+    end
+  end
 
-  // framing of the accepted beat
+  always_ff @(posedge clk) begin
+    in_sof <= sym_sof;
+    in_data <= sym_data;
+  end
+
+  // framing of the registered beat
   always_comb begin
     in_frame_next = in_frame;
     beat_next = beat;
@@ -45,8 +62,8 @@ module idm_sym_in (
     write = 1'b0;
     frame_end = 1'b0;
     error = 1'b0;
-    if (take) begin
-      if (sym_sof) begin
+    if (in_take) begin
+      if (in_sof) begin
         error = in_frame;
         write = 1'b1;
         in_frame_next = 1'b1;
@@ -65,36 +82,37 @@ module idm_sym_in (
     end
   end
 
-  assign word = sym_sof ? 7'd0 : beat;
+  assign word = in_sof ? 7'd0 : beat;
+
+  // staging macro write
+  assign wr_valid = write;
+  assign wr_last = frame_end & position[0];
+  assign wr_macro = position[1];
+  assign wr_addr = {position[0], word};
+  assign wr_data = in_data;
+
+  // Ready is registered, and the beat now at the port is framed only
+  // next cycle, so ready looks two beats ahead: where the beat at the
+  // port may end a frame, the macro of the following frame must accept
+  // as well.
+  assign may_end = in_frame_next & (beat_next == 7'd127);
+  assign position_after = position_next + 2'd1;
 
   // framing state and ready
-  // Ready looks at the macro of the position after this beat, so a beat
-  // taken next cycle always finds its macro empty or filling.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
       beat <= 7'd0;
       position <= 2'd0;
-      wr_valid <= 1'b0;
-      wr_last <= 1'b0;
       sof_error <= 1'b0;
       sym_ready <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       beat <= beat_next;
       position <= position_next;
-      wr_valid <= write;
-      wr_last <= frame_end & position[0];
       sof_error <= error;
-      sym_ready <= cfg_valid & ~stage_full[position_next[1]];
+      sym_ready <= cfg_valid & ~stage_full[position_next[1]] & ~(may_end & stage_full[position_after[1]]);
     end
-  end
-
-  // input register
-  always_ff @(posedge clk) begin
-    wr_macro <= position[1];
-    wr_addr <= {position[0], word};
-    wr_data <= sym_data;
   end
 
 endmodule

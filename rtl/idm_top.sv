@@ -85,10 +85,10 @@ module idm_top
   logic [1:0]   stream_tag;
   logic         pri_tag_error;
   logic         pri_sof_error;
-  logic         lane_pri_valid;
-  logic         lane_pri_sof;
-  logic [1:0]   lane_pri_tag;
-  logic [1:0]   lane_pri_slot;
+  logic [3:0]   lane_pri_valid;
+  logic [3:0]   lane_pri_sof;
+  logic [7:0]   lane_pri_tag;
+  logic [7:0]   lane_pri_slot;
   logic [511:0] lane_pri_data;
 
   logic         pass_done;
@@ -286,10 +286,10 @@ module idm_top
     .cfg_bm_shift   (cfg_bm_shift),
     .cfg_llr_shift  (cfg_llr_shift),
     .cfg_prior_gain (cfg_prior_gain),
-    .pri_valid      (lane_pri_valid),
-    .pri_sof        (lane_pri_sof),
-    .pri_tag        (lane_pri_tag),
-    .pri_slot       (lane_pri_slot),
+    .pri_valid      (lane_pri_valid[0]),
+    .pri_sof        (lane_pri_sof[0]),
+    .pri_tag        (lane_pri_tag[1:0]),
+    .pri_slot       (lane_pri_slot[1:0]),
     .pri_data       (lane_pri_data[127:0]),
     .llr_next       (llr_next),
     .llr_valid      (lane_llr_valid[0]),
@@ -319,10 +319,10 @@ module idm_top
     .cfg_bm_shift   (cfg_bm_shift),
     .cfg_llr_shift  (cfg_llr_shift),
     .cfg_prior_gain (cfg_prior_gain),
-    .pri_valid      (lane_pri_valid),
-    .pri_sof        (lane_pri_sof),
-    .pri_tag        (lane_pri_tag),
-    .pri_slot       (lane_pri_slot),
+    .pri_valid      (lane_pri_valid[1]),
+    .pri_sof        (lane_pri_sof[1]),
+    .pri_tag        (lane_pri_tag[3:2]),
+    .pri_slot       (lane_pri_slot[3:2]),
     .pri_data       (lane_pri_data[255:128]),
     .llr_next       (llr_next),
     .llr_valid      (lane_llr_valid[1]),
@@ -352,10 +352,10 @@ module idm_top
     .cfg_bm_shift   (cfg_bm_shift),
     .cfg_llr_shift  (cfg_llr_shift),
     .cfg_prior_gain (cfg_prior_gain),
-    .pri_valid      (lane_pri_valid),
-    .pri_sof        (lane_pri_sof),
-    .pri_tag        (lane_pri_tag),
-    .pri_slot       (lane_pri_slot),
+    .pri_valid      (lane_pri_valid[2]),
+    .pri_sof        (lane_pri_sof[2]),
+    .pri_tag        (lane_pri_tag[5:4]),
+    .pri_slot       (lane_pri_slot[5:4]),
     .pri_data       (lane_pri_data[383:256]),
     .llr_next       (llr_next),
     .llr_valid      (lane_llr_valid[2]),
@@ -385,10 +385,10 @@ module idm_top
     .cfg_bm_shift   (cfg_bm_shift),
     .cfg_llr_shift  (cfg_llr_shift),
     .cfg_prior_gain (cfg_prior_gain),
-    .pri_valid      (lane_pri_valid),
-    .pri_sof        (lane_pri_sof),
-    .pri_tag        (lane_pri_tag),
-    .pri_slot       (lane_pri_slot),
+    .pri_valid      (lane_pri_valid[3]),
+    .pri_sof        (lane_pri_sof[3]),
+    .pri_tag        (lane_pri_tag[7:6]),
+    .pri_slot       (lane_pri_slot[7:6]),
     .pri_data       (lane_pri_data[511:384]),
     .llr_next       (llr_next),
     .llr_valid      (lane_llr_valid[3]),
