@@ -81,14 +81,15 @@ set pin_sides {
 }
 
 # Each lane's pins face the slice pins of its lane on the east edge, so
-# the lanes of the west slices cross the east slices straight, and the
-# prior controls, which reach all four slices, sit at the mouth of the
-# horizontal channel. Positions are in um from the south end.
+# the lanes of the west slices cross the east slices straight. The prior
+# and LLR controls sit at the mouth of the horizontal channel, midway
+# between the LLR lanes that llr_ready selects. Positions are in um from
+# the south end.
 #   edge  from   to     ports
 set pin_stretches {
-  east  294.0  394.0  {llr_valid llr_ready llr_sof llr_tag* llr_pass* llr_data[0:319]}
+  east  294.0  394.0  {llr_data[0:319]}
   east  221.0  294.0  {pri_data[0:255]}
-  east  175.0  221.0  {pri_valid pri_ready pri_sof pri_tag*}
+  east  175.0  221.0  {pri_valid pri_ready pri_sof pri_tag* llr_valid llr_ready llr_sof llr_tag* llr_pass*}
   east  100.0  175.0  {pri_data[256:511]}
   east    2.0  100.0  {llr_data[320:639]}
 }
@@ -165,37 +166,62 @@ set register_copies       any
 
 # Registers on the lanes between the east edge and the slices stand at
 # the height of the slice pin that they serve, so that every crossing of
-# an east slice is a straight run. Every LLR lane is registered in the
-# east column, where its port pins are. The load registers stand in the
-# west column beside the staging macros, because the macro's 218 ps
-# access leaves the read side less of the cycle than the slice side.
-#   register bus            bits       columns (um)
+# an east slice is a straight run. Both entries of the LLR output buffer
+# stand in the east column, where the port pins are. The load registers
+# stand in the west column beside the staging macros, because the macro's
+# 218 ps access leaves the read side less of the cycle than the slice side.
+#   register bus              bits       columns (um)
 set pin_registers {
-  u_pri_split.lane_data   128 255    447.0 459.0
-  u_pri_split.lane_data   384 511    447.0 459.0
-  u_llr_merge.llr_data      0 639    447.0 459.0
-  u_stage.pair0_data        0 255     37.0  59.5
-  u_stage.pair1_data        0 255     37.0  59.5
+  u_pri_split.lane_data     128 255    447.0 459.0
+  u_pri_split.lane_data     384 511    447.0 459.0
+  u_pri_split.lane_valid      1   1    447.0 459.0
+  u_pri_split.lane_valid      3   3    447.0 459.0
+  u_pri_split.lane_sof        1   1    447.0 459.0
+  u_pri_split.lane_sof        3   3    447.0 459.0
+  u_pri_split.lane_tag        2   3    447.0 459.0
+  u_pri_split.lane_tag        6   7    447.0 459.0
+  u_pri_split.lane_slot       2   3    447.0 459.0
+  u_pri_split.lane_slot       6   7    447.0 459.0
+  u_llr_merge.entry0_data     0 639    447.0 459.0
+  u_llr_merge.entry1_data     0 639    447.0 459.0
+  u_stage.pair0_data          0 255     37.0  59.5
+  u_stage.pair1_data          0 255     37.0  59.5
 }
 
-# The prior lanes of the west slices run through the horizontal channel
-# and are registered just after they turn into the vertical one: the port
-# side has 320 ps of the cycle left and the slice side 357 ps less the
-# register. Each lane's registers stand 35 um from the crossing, toward
-# its slice, because at the crossing itself they left the router short
-# of tracks where the slices' corners meet the channels.
-#   register bus            bits       columns (um)   height (um)
+# The prior input register stands at its port pins in the east column.
+#   register bus              bits       columns (um)
+set port_registers {
+  u_pri_split.in_data         0 511    447.0 459.0
+}
+
+# The prior lanes of the west slices leave the input register at the
+# east edge, run through the horizontal channel in a cycle of their own,
+# and are registered just after they turn into the vertical one, with a
+# copy of the stream controls for that slice. Each lane's registers stand
+# 35 um from the crossing, toward its slice, because at the crossing
+# itself they left the router short of tracks where the slices' corners
+# meet the channels.
+#   register bus              bits       columns (um)   height (um)
 set turn_registers {
-  u_pri_split.lane_data     0 127    249.0 257.0    233.0
-  u_pri_split.lane_data   256 383    249.0 257.0    163.0
+  u_pri_split.lane_data       0 127    249.0 257.0    233.0
+  u_pri_split.lane_valid      0   0    249.0 257.0    233.0
+  u_pri_split.lane_sof        0   0    249.0 257.0    233.0
+  u_pri_split.lane_tag        0   1    249.0 257.0    233.0
+  u_pri_split.lane_slot       0   1    249.0 257.0    233.0
+  u_pri_split.lane_data     256 383    249.0 257.0    163.0
+  u_pri_split.lane_valid      2   2    249.0 257.0    163.0
+  u_pri_split.lane_sof        2   2    249.0 257.0    163.0
+  u_pri_split.lane_tag        4   5    249.0 257.0    163.0
+  u_pri_split.lane_slot       4   5    249.0 257.0    163.0
 }
 
-# The prior stream checks read the port controls and feed all four
-# slices, so their registers stand in the east column at the mouth of
-# the horizontal channel, beside the control pins.
-#   registers                          columns (um)   height (um)
+# The prior port's control registers, the stream checks and the LLR
+# buffer's port controls stand in the east column at the mouth of the
+# horizontal channel, beside the control pins.
+#   registers                                                columns (um)   height (um)
 set corner_registers {
-  {^u_pri_split\.(?!lane_data)}       447.0 459.0    198.0
+  {^u_pri_split\.(?!lane_|in_data)}                         447.0 459.0    198.0
+  {^u_llr_merge\.(read_entry|fill|llr_valid|sent_reg)}      447.0 459.0    198.0
 }
 
 # ------------------------------------------------------------------

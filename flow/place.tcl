@@ -180,6 +180,44 @@ if {[info exists pin_registers]} {
   puts "registers held at partition pins: [llength $held]"
 }
 
+# Input registers stand at the height of the port that they take.
+proc port_pin_y {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$mterm getSigType] ne "SIGNAL" ||
+        [$mterm getName] in {CLK SE SI}} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        return [microns [[$bpin getBBox] yCenter]]
+      }
+    }
+  }
+  error "[$inst getName] takes no port"
+}
+
+if {[info exists port_registers]} {
+  foreach {bus low high x_low x_high} $port_registers {
+    set pattern "^[string map {. \\.} $bus]"
+    append pattern {\\?\[(\d+)\\?\]}
+    set bits {}
+    foreach inst [[block] getInsts] {
+      if {[regexp -- $pattern [$inst getName] - bit] && $bit >= $low && $bit <= $high} {
+        lappend bits [list [port_pin_y $inst] $inst]
+      }
+    }
+    if {[llength $bits] != $high - $low + 1} {
+      error "found [llength $bits] bits of $bus\[$high:$low\]"
+    }
+    foreach item [lsort -real -index 0 $bits] {
+      hold_at [lindex $item 1] [lindex $item 0] $x_low $x_high
+    }
+  }
+  puts "registers held at port pins: [llength $held]"
+}
+
 # Registers of lanes that turn a corner stand at the turn.
 if {[info exists turn_registers]} {
   foreach {bus low high x_low x_high y} $turn_registers {
