@@ -44,7 +44,22 @@ proc read_constraints {{sdc {}}} {
   if {$sdc eq {}} {
     set sdc $::env(FLOW_SDC)
   }
-  read_sdc $sdc
+
+  # The output budgets are kept as the SDC gives them, for the timing
+  # against their reference pin below.
+  set ::output_budgets {}
+  rename ::set_output_delay ::flow_output_delay
+  proc ::set_output_delay {args} {
+    lappend ::output_budgets $args
+    uplevel 1 [list ::flow_output_delay {*}$args]
+  }
+  set failed [catch {read_sdc $sdc} message options]
+  rename ::set_output_delay {}
+  rename ::flow_output_delay ::set_output_delay
+  if {$failed} {
+    return -options $options $message
+  }
+  time_outputs_as_signoff
 
   # The flow keeps slews under a tighter limit than the libraries' 320 ps,
   # since sign-off's extraction finds more load on long nets.
@@ -59,6 +74,64 @@ proc read_constraints {{sdc {}}} {
     set ::wire_values_set 1
   }
   flow_hook constraints
+}
+
+# The clock's early and late arrival at a pin in a scene, as {early late}
+proc clock_arrival_at {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin] in scene $scene: $text"
+  }
+  return [list $early $late]
+}
+
+# Sign-off's timer counts an output budget from the reference pin's own
+# arrival, late for setup and early for hold, with no reconvergence
+# credit. The router's timer takes that pin as a capturing register
+# instead, which read the slice's outputs 29 ps and the top's 56 ps worse
+# (run F5). Each budget is set again from the clock's edge, less that
+# arrival: the late one of the slow corner for setup, the early one of
+# the fast corner for hold.
+proc time_outputs_as_signoff {} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set setup_scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+  set hold_scene  [expr {"fast" in $scenes ? "fast" : [lindex $scenes 0]}]
+  foreach budget $::output_budgets {
+    set at [lsearch -exact $budget -reference_pin]
+    if {$at < 0} {
+      continue
+    }
+    set pin   [lindex $budget [expr {$at + 1}]]
+    set rest  [lreplace $budget $at [expr {$at + 1}]]
+    set at    [lsearch -exact $rest -clock]
+    set clock [lindex $rest [expr {$at + 1}]]
+    set rest  [lreplace $rest $at [expr {$at + 1}]]
+    set sides {}
+    foreach side {-max -min} {
+      set at [lsearch -exact $rest $side]
+      if {$at >= 0} {
+        lappend sides $side
+        set rest [lreplace $rest $at $at]
+      }
+    }
+    if {[llength $rest] != 2} {
+      error "output budget not understood: $budget"
+    }
+    lassign $rest delay ports
+    if {$sides eq {}} {
+      set sides {-max -min}
+    }
+    foreach side $sides {
+      if {$side eq "-max"} {
+        set latency [lindex [clock_arrival_at $pin $clock $setup_scene] 1]
+      } else {
+        set latency [lindex [clock_arrival_at $pin $clock $hold_scene] 0]
+      }
+      ::set_output_delay -clock $clock $side [expr {$delay - $latency}] $ports
+    }
+  }
 }
 
 # Shift-mode hold on the chains. Functional ends are left to mode func,
@@ -93,13 +166,27 @@ proc repair_scan_enable {} {
   read_constraints
 }
 
-# Extraction refuses a layout with shorts. Such a layout is still written
-# and judged, with its timing from the global routes.
-proc extract_or_estimate {} {
+# Extracted parasitics reach the timer through a SPEF file, as at
+# sign-off. Extraction refuses a layout with shorts or opens; such a
+# layout is still written and judged, timed by the hook 'unextracted'
+# where there is one, else on its global routes.
+proc extract_or_estimate {{spef {}}} {
   if {[catch {extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules} message]} {
-    puts "extraction refused, timing from the global routes: $message"
-    estimate_parasitics -global_routing
+    puts "extraction refused: $message"
+    if {![flow_hook unextracted]} {
+      puts "timing from the global routes"
+      estimate_parasitics -global_routing
+    }
     return 0
+  }
+  set keep [expr {$spef ne {}}]
+  if {!$keep} {
+    set spef $::build_dir/timing.spef
+  }
+  write_spef $spef
+  read_spef $spef
+  if {!$keep} {
+    file delete $spef
   }
   return 1
 }
@@ -112,8 +199,10 @@ proc flow_hook {name} {
     if {[file exists $file]} {
       puts "hook $name: $file"
       uplevel #0 [list source $file]
+      return 1
     }
   }
+  return 0
 }
 
 # needs the tracks of the floorplan

@@ -91,10 +91,8 @@ save_stage route
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
-set extracted [extract_or_estimate]
-if {$extracted} {
-  write_spef $build_dir/final.spef
-} else {
+set extracted [extract_or_estimate $build_dir/final.spef]
+if {!$extracted} {
   file delete -force $build_dir/final.spef
 }
 

@@ -67,11 +67,11 @@ hook_files  = $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
 
 # $(inputs_STAGE) with $(1) the level
 inputs_floorplan = $(TECH_LEF) $(call lefs,$(1)) $(call libs,$(1),$(FLOW_CORNER)) \
-                   $(NETLIST_$(1)) $(call sdc_files,$(SDC_$(1)))
+                   $(NETLIST_$(1)) $(call sdc_files,$(SDC_$(1))) $(hook_files)
 inputs_pdn       = $(BUILD)/$(1)/floorplan.odb
 inputs_scan      = $(BUILD)/$(1)/pdn.odb
 inputs_place     = $(BUILD)/$(1)/scan.odb $(call libs,$(1),$(FLOW_CORNER)) \
-                   $(call sdc_files,$(SDC_$(1))) flow/stitch.tcl
+                   $(call sdc_files,$(SDC_$(1))) flow/stitch.tcl $(hook_files)
 inputs_cts       = $(BUILD)/$(1)/place.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
                    $(call sdc_files,$(SDC_$(1))) $(hook_files)
 inputs_route     = $(BUILD)/$(1)/cts.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
