@@ -295,6 +295,46 @@ proc utilization {} {
     row_density_pct [expr {100.0 * $cell_area / $row_area}]]
 }
 
+# SLVT share of the standard cells with a timing model, as the project's
+# cell report counts it: taps, fillers and blocks are left out.
+proc slvt_share_pct {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict incr masters [[$inst getMaster] getName]
+  }
+  set counted 0
+  set slvt 0
+  dict for {name count} $masters {
+    set master [[ord::get_db] findMaster $name]
+    if {[$master isBlock] || [$master isFiller] || $name in $::physical_cells
+        || ![llength [get_lib_cells -quiet */$name]]} {
+      continue
+    }
+    incr counted $count
+    if {[string match $::slvt_cells $name]} {
+      incr slvt $count
+    }
+  }
+  if {$counted == 0} {
+    error "no standard cell to count for the Vt budget"
+  }
+  return [expr {100.0 * $slvt / $counted}]
+}
+
+# The stage stops before its checkpoint when repairs took the SLVT share
+# over the level's budget, which is held well below the specification's cap.
+proc check_vt_budget {stage} {
+  if {![info exists ::slvt_budget]} {
+    return {}
+  }
+  set share [slvt_share_pct]
+  puts [format "SLVT share after %s: %.1f%% (budget %.1f%%)" $stage $share $::slvt_budget]
+  if {$share > $::slvt_budget} {
+    error [format "SLVT share %.1f%% after %s is over the budget of %.1f%%" $share $stage $::slvt_budget]
+  }
+  return [dict create slvt_pct $share]
+}
+
 proc write_summary {stage figures} {
   set file [open $::report_dir/$stage.summary w]
   dict for {name value} $figures {

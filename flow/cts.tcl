@@ -7,10 +7,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage place
 read_corners
 
-# Cells that repairs after placement may not pick
-if {[info exists late_dont_use]} {
-  set_dont_use $late_dont_use
-}
 read_constraints
 set_layers
 
@@ -166,6 +162,7 @@ repair_shift_hold $hold_margin -placement
 detailed_placement
 check_placement -verbose
 global_connect
+set vt_figures [check_vt_budget cts]
 
 # ------------------------------------------------------------------
 # Checkpoint
@@ -189,4 +186,4 @@ set figures [dict create \
   setup_wns_ps [expr {min(0.0, [sta::worst_slack -max])}] \
   setup_tns_ps [sta::total_negative_slack -max] \
   hold_wns_ps  [expr {min(0.0, [sta::worst_slack -min])}]]
-write_summary cts [dict merge $figures [utilization]]
+write_summary cts [dict merge $figures [utilization] $vt_figures]

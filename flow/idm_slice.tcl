@@ -158,9 +158,10 @@ set clock_max_skew        25
 
 set setup_margin          5
 
-# SLVT is left to placement: the tree and the repairs after it took the
-# slice from 24.7% to 36.7% SLVT instances, against the 28% cap.
-set late_dont_use         {*_ASAP7_75t_SL}
+# Every stage from placement on stops if its repairs take the SLVT share
+# of instances over the budget, which keeps well below the 28% cap.
+set slvt_cells            {*_ASAP7_75t_SL}
+set slvt_budget           20.0
 set flow_max_transition   300
 set hold_margin           12
 

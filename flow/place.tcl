@@ -241,6 +241,7 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect
+set vt_figures [check_vt_budget place]
 
 # ------------------------------------------------------------------
 # Checkpoint
@@ -263,7 +264,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 set figures [dict create \
   setup_wns_ps [expr {min(0.0, [sta::worst_slack -max])}] \
   setup_tns_ps [sta::total_negative_slack -max]]
-set figures [dict merge $figures $placed_area]
+set figures [dict merge $figures $placed_area $vt_figures]
 
 # Congestion estimate only: the routes are not written. The overflow is
 # the last figure of the total row of the router's congestion table.

@@ -7,10 +7,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage cts
 read_corners
 
-# Cells that repairs after placement may not pick
-if {[info exists late_dont_use]} {
-  set_dont_use $late_dont_use
-}
 
 # The tree is built: clocks are propagated and the port budgets count
 # from its mean arrival.
@@ -81,6 +77,7 @@ flow_hook rerouted
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+set vt_figures [check_vt_budget route]
 
 # ------------------------------------------------------------------
 # Checkpoint
@@ -123,4 +120,4 @@ set figures [dict merge $grt_figures [dict create \
   hold_wns_ps  [expr {min(0.0, [sta::worst_slack -min])}] \
   router_violations $violations \
   extracted $extracted]]
-write_summary route [dict merge $figures [utilization]]
+write_summary route [dict merge $figures [utilization] $vt_figures]
