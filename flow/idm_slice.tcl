@@ -10,7 +10,7 @@ set site                  asap7sc7p5t
 set die_size              {188.16 188.16}
 set core_margin           1.08
 set utilization_target    62.0
-set utilization_tolerance 4.0
+set utilization_tolerance 1.0
 
 # Rows keep this far from a macro (x y). The column channel leaves rows of
 # at least 14 um between two halos, because shorter pieces get no tap.

@@ -14,10 +14,10 @@ $slice_settings eval [list source $root/flow/idm_slice.tcl]
 # ------------------------------------------------------------------
 
 # Pin edges, clock pin and utilization per level; the routing layers
-# come from the sign-off limits.
+# come from the sign-off limits, the slice's utilization target and
+# tolerance from its layout settings.
 set targets {
   idm_slice {
-    utilization {62.0 4.0}
     pin_sides   {west {ld_*} east {pri_* llr_*}
                  south {clk rst_n cmd_* cfg_* sts_* scan_*}}
     clock       {clk south}
@@ -30,6 +30,8 @@ set targets {
     power_mesh  {M8 M9}
   }
 }
+dict set targets idm_slice utilization \
+  [$slice_settings eval {list $utilization_target $utilization_tolerance}]
 set target [dict get $targets $level]
 set min_halo 1.0
 set reserved_period 3
