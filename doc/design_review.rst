@@ -182,11 +182,13 @@ runs/README.rst.
        compare with llr_next into the clock gates of the output
        register's entries; only llr_ready left that path.
      - medium
-     - Kept: the gates are clocked with the slices' registers (the top's
-       tree is built against the slice's insertion), and sign-off of run
-       T1 found no failing path on it.
-     - sign-off slack and the boundary clock check on each layout after
-       T1.
+     - The free entry takes the lanes in every cycle, its clock gates
+       enabled by the fill count and write select alone; a load advances
+       only the fill count, the write select and llr_next (specification
+       section 8.3). Sign-off of run T2 had found this path 35.6 ps short
+       at SS, the gates being clocked 120 ps before the slices' registers.
+     - bench runs ``stall`` and ``workload``; sign-off slack on each
+       layout after T2.
    * - 16
      - "Every input lands in a register at its pin" contradicts the
        unregistered scan ports and the APB access that completes in its

@@ -445,7 +445,11 @@ output buffer has two entries and presents the older one at the port. The
 top loads a free entry only with the beat whose number it expects, and
 returns the number it expects next on llr_next, registered. Whether an
 entry is free is decided from the buffer's fill count at the start of the
-cycle, so the load never waits for llr_ready. In the cycle of a transfer,
+cycle, so the load never waits for llr_ready. The free entry takes the
+lanes' data in every cycle, with clock gates enabled by the fill count and
+the write select alone, and a load only advances the fill count, the
+write select and llr_next, so the data of a beat that is not loaded is
+overwritten before it can be presented. In the cycle of a transfer,
 llr_ready drives only the next-state logic of the read select copies (one
 per lane and one for the beat fields), the fill count, llr_valid and a
 transfer register, all placed at its pin. A slice keeps every

@@ -105,18 +105,21 @@ module idm_llr_merge (
   assign llr_tag = entry_tag[read_entry[4]];
   assign llr_pass = entry_pass[read_entry[4]];
 
-  // beat data, clock gated by the load, one gate per entry and lane
+  // Beat data
+  // The free entry takes the lanes in every cycle, so its clock gates
+  // hang on the buffer's own registers only. A beat that is not loaded
+  // leaves the fill count as it was and is overwritten unseen.
   for (genvar k = 0; k < 4; k++) begin : g_lane
     idm_clock_gate u_entry0_gate (
       .clk         (clk),
-      .enable      (load & ~write_entry),
+      .enable      (~fill[1] & ~write_entry),
       .test_enable (scan_en),
       .gclk        (data_clk[k])
     );
 
     idm_clock_gate u_entry1_gate (
       .clk         (clk),
-      .enable      (load & write_entry),
+      .enable      (~fill[1] & write_entry),
       .test_enable (scan_en),
       .gclk        (data_clk[4 + k])
     );
