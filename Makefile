@@ -11,6 +11,7 @@ SHELL := /bin/bash
 include mk/flow.mk
 -include tools/gatesim.mk
 include mk/checks.mk
+include mk/crosstalk.mk
 include mk/ci.mk
 
 # ------------------------------------------------------------------
