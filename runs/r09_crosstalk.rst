@@ -1,10 +1,10 @@
 ..
    ------------------------------------------------------------------
-   r07_crosstalk.rst : slice timing with the reserved M6 tracks occupied
+   r09_crosstalk.rst : slice timing with the reserved M6 tracks occupied
    ------------------------------------------------------------------
 
 =====================================================
-R07 Crosstalk from the top's wires over the slices
+R09 Crosstalk from the top's wires over the slices
 =====================================================
 
 The slice leaves every third M6 track free (offset 0.144 um in each
