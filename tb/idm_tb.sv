@@ -1688,6 +1688,43 @@ module idm_tb;
     apb_expect(ADDR_STATUS, 32'h0);
     xfer_idle();
     wait_done(4);
+    apb_reset_held(cfg_word(6, 2, 9));
+  endtask
+
+  // A long APB reset while the core holds written values and the request
+  // of the last transfer stands at one. The pclk side clears its request
+  // early in the reset, but the core must not take the transfer register
+  // until it has seen presetn high again, so a group whose pass 1 is
+  // commanded during the reset still runs with the values written.
+  task automatic apb_reset_held(input logic [31:0] held);
+    int g;
+    // An APB reset leaves the request at one after its defaults, and each
+    // of two writes, sent alone, toggles it.
+    @(posedge pclk);
+    #2.0;
+    apb_reset_start();
+    #40.0;
+    apb_reset_end();
+    xfer_idle();
+    cfg_write(cfg_word(3, 5, 1));
+    xfer_idle();
+    cfg_write(held);
+    xfer_idle();
+    g = src_group;
+    @(posedge pclk);
+    #2.0;
+    apb_reset_start();
+    src_limit = g + 1;
+    wait_first(g, 1);
+    repeat (20) @(posedge clk);
+    apb_reset_end();
+    if (verbose) $display("cycle %0d: APB reset of %0d clk cycles ends, group %0d in pass 1", cycle,
+                          int'(($realtime - prst_fall_t) / period_ns), g);
+    if (g_ncand[g] != 1 || g_cand[g][0] !== held)
+      fail($sformatf("bench: group %0d, commanded during the APB reset, not judged against %s alone", g, cfg_text(held)));
+    apb_expect(ADDR_CFG, CFG_DEFAULT);
+    xfer_idle();
+    wait_done(g + 1);
   endtask
 
   task automatic run_rstrand();
@@ -1947,6 +1984,7 @@ module idm_tb;
       "workload":  max_cycles = 22000;
       "rstsweep":  max_cycles = 90000;
       "corerst":   max_cycles = 14000;
+      "apbrst":    max_cycles = 14000;
       "stall":     max_cycles = 20000;
       "cfgchange": max_cycles = 18000;
       "flush":     max_cycles = 18000;
