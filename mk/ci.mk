@@ -68,9 +68,13 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 ci:: signoff-function route gds check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
 
 # ------------------------------------------------------------------
-# Picture of the placed top for the README
+# Pictures of both routed levels for the README
 # ------------------------------------------------------------------
-.PHONY: image
-image: $(BUILD)/$(TOP)/final.def $(SLICE_LEF)
-	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(TOP))" IMAGE_DEF=$(BUILD)/$(TOP)/final.def \
-	  IMAGE_PNG=runs/idm_top_route.png klayout -zz -r scripts/layout_image.py
+layout_image = IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
+  IMAGE_PNG=runs/$(1)_route.png klayout -zz -r scripts/layout_image.py
+
+.PHONY: image images
+images: $(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(SLICE_LEF)
+	$(call layout_image,$(SLICE))
+	$(call layout_image,$(TOP))
+image: images
