@@ -225,6 +225,12 @@ set hold_margin           12
 # ------------------------------------------------------------------
 
 set route_adjustments     {M2-M3 0.30 M4-M7 0.10}
+
+# The hold repair on extracted wires adds buffers into full rows of the
+# channels. Without global routes for their nets the router left two of
+# them open beside the prior turn registers (run F5).
+set late_repair_global_route 1
+
 # Fillers of every threshold flavour, since each row piece takes the
 # implant of the cells beside it
 set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -62,12 +62,21 @@ flow_hook routed
 # Slew and hold once more on extracted wires, with the port budgets taken
 # from the mean clock arrival of the routed tree. The repair on extracted
 # wires left input ports some 30 ps short of hold at sign-off. Changed
-# nets lose their wires and are routed again.
+# nets lose their wires and are routed again; where the level asks for
+# it, the repairs run inside an incremental global route, so that the
+# nets they add get global routes before the router wires them.
+set late_global_route [expr {[info exists late_repair_global_route] && $late_repair_global_route}]
 extract_or_estimate
 read_constraints
+if {$late_global_route} {
+  global_route -start_incremental
+}
 repair_scan_enable
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+if {$late_global_route} {
+  global_route -end_incremental
+}
 detailed_route \
   -output_drc $report_dir/route_drc_eco.rpt \
   -droute_end_iter 64 \
