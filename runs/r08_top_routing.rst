@@ -160,6 +160,18 @@ the global routes that placement and repair read, so F5a and F5b took
 other paths than F5 before the last repair (330 ends short of hold and
 610 buffers).
 
+The fixes were also run on the later flow and RTL of commit cfc86bc
+(prior input registers at the ports, a lane register for each slice).
+Its own routed top kept two markers of the same kind, at a pri pin on
+u_slice0's east edge, (248.160, 292.352) to (248.171, 292.352), and at
+an ld pin on u_slice1's west edge, (258.101, 322.880) to (258.144,
+322.880). The rule check on that top's DEF gave 2 markers with its own
+abstract and 0 with the new one. Run F6m, cfc86bc merged with the three
+commits of this record, gave 0 markers, no open net in any router round
+after the last hold repair (1,491 buffers), ``extracted 1``, and 0.00 ps
+setup and hold in the flow's timing. Its slice route stage, rerun with
+the changed script, again gave a byte-identical database, DEF and SPEF.
+
 Sign-off's routing, lvs and parasitics checks were run on F5b, and on
 F5a before it, with the command below.
 
@@ -189,8 +201,9 @@ under which nothing fails now. F5a gave the same items.
   looked into, since F5r served only to test the route fix.
 - The late hold repair still puts buffers into full rows. The
   incremental global route gives their nets routes, not room, and the
-  fix was tried on F5's netlist alone, not on the top with the port and
-  lane registers.
+  fix was tried on two netlists (F5b and F6m) only.
+- Sign-off was not run on F6m, only the flow's own route summary and
+  rule check.
 - The comparison of the abstract with the routed slice was made once, on
   F5's slice, by a script outside the repository. The flow does not
   repeat it.
