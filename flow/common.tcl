@@ -46,7 +46,11 @@ proc read_constraints {{sdc {}}} {
   }
 
   # The output budgets are kept as the SDC gives them, for the timing
-  # against their reference pin below.
+  # against their reference pin below. Input budgets stay as given: the
+  # router's timer counts them from the pin's arrival in each corner, and
+  # one input budget set from a corner's arrival would apply to both
+  # corners of the session (hold at the slow corner padded the symbol
+  # inputs with ten buffers each in a trial).
   set ::output_budgets {}
   rename ::set_output_delay ::flow_output_delay
   proc ::set_output_delay {args} {
@@ -89,12 +93,36 @@ proc clock_arrival_at {pin clock scene} {
 
 # Sign-off's timer counts an output budget from the reference pin's own
 # arrival, late for setup and early for hold, with no reconvergence
-# credit. The router's timer takes that pin as a capturing register
-# instead, which read the slice's outputs 29 ps and the top's 56 ps worse
-# (run F5). Each budget is set again from the clock's edge, less that
-# arrival: the late one of the slow corner for setup, the early one of
-# the fast corner for hold.
+# credit, and it times one corner a session, so the reference is the
+# register nearest that corner's own mean arrival. The router's timer
+# takes an output's reference pin as a capturing register, which read the
+# slice's outputs 29 ps and the top's 56 ps worse (run F5), and the SDC's
+# helper picks one register for both corners of the flow's session, which
+# at the top padded the LLR outputs with hold buffers that sign-off did not
+# ask for (run T3). Each budget is set again from the clock's edge and the
+# arrival at the register nearest the mean: the late one of the slow
+# corner for setup, the early one of the fast corner for hold.
+proc scene_reference_pin {clock scene} {
+  if {[info exists ::scene_reference($clock,$scene)]} {
+    return $::scene_reference($clock,$scene)
+  }
+  set sinks [::clock_arrival::sinks $clock]
+  if {![dict exists $sinks $scene]} {
+    error "no register arrivals of $clock in scene $scene"
+  }
+  set pins [dict get $sinks $scene]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set ::scene_reference($clock,$scene) $pin
+  return $pin
+}
+
 proc time_outputs_as_signoff {} {
+  array unset ::scene_reference
   set scenes [lmap scene [sta::scenes] {$scene name}]
   set setup_scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
   set hold_scene  [expr {"fast" in $scenes ? "fast" : [lindex $scenes 0]}]
@@ -103,7 +131,6 @@ proc time_outputs_as_signoff {} {
     if {$at < 0} {
       continue
     }
-    set pin   [lindex $budget [expr {$at + 1}]]
     set rest  [lreplace $budget $at [expr {$at + 1}]]
     set at    [lsearch -exact $rest -clock]
     set clock [lindex $rest [expr {$at + 1}]]
@@ -125,8 +152,10 @@ proc time_outputs_as_signoff {} {
     }
     foreach side $sides {
       if {$side eq "-max"} {
+        set pin [scene_reference_pin $clock $setup_scene]
         set latency [lindex [clock_arrival_at $pin $clock $setup_scene] 1]
       } else {
+        set pin [scene_reference_pin $clock $hold_scene]
         set latency [lindex [clock_arrival_at $pin $clock $hold_scene] 0]
       }
       ::set_output_delay -clock $clock $side [expr {$delay - $latency}] $ports
