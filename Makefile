@@ -12,6 +12,7 @@ include mk/flow.mk
 -include tools/gatesim.mk
 include mk/checks.mk
 include mk/ci.mk
+include mk/signoff.mk
 
 # ------------------------------------------------------------------
 # Tests
