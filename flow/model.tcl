@@ -8,6 +8,10 @@ set view_dir $build_dir/views
 set corner $::env(FLOW_CORNER)
 file mkdir $view_dir
 
+# the top has no view settings: its routed layout
+if {![info exists view_stage]} {
+  set view_stage route
+}
 open_stage $view_stage
 read_timing
 

@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------
+# view.sdc : top constraints for writing its timing views
+# ------------------------------------------------------------------
+
+set constraint_dir [file dirname [info script]]
+set clk_period     714
+
+source $constraint_dir/clocks.sdc
+
+# The views are written from the routed top only.
+set_propagated_clock [all_clocks]
+
+# No input driver is set, because the timing model would count the
+# driver of the clock port into every arc. Scan enable is left free so
+# that its arcs stay in the view for the chip's scan timing. Port delays,
+# derates and crossings are left out, since the model ignores them.
+
+source $constraint_dir/load.sdc
