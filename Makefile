@@ -13,6 +13,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/ci.mk
 include mk/signoff.mk
+include mk/handoff.mk
 
 # ------------------------------------------------------------------
 # Tests
