@@ -126,3 +126,26 @@ handoff:
 	     $(word $(shell expr $(index) + 1),$(HANDOFF_ROWS)) $(word $(shell expr $(index) + 3),$(HANDOFF_ROWS))) \
 	   --file both model_compare.txt model_against_layout || status=1; \
 	 exit $$status
+
+# ------------------------------------------------------------------
+# Vt mix and cell-list pages
+# ------------------------------------------------------------------
+
+# One page a level, from the routed netlist and database of the run
+# named, checked to render without a warning.
+
+.PHONY: compliance
+compliance:
+	$(if $(RUN),,$(error make compliance needs a run name, as in RUN=F5))
+	@status=0; \
+	 for level in $(SLICE) $(TOP); do \
+	   python3 scripts/compliance_report.py --level $$level --run '$(RUN)' \
+	     --netlist $(BUILD)/$$level/final.v --database $(BUILD)/$$level/final.def \
+	     --approved $(LIB_APPROVED) --removed $(LIB_REMOVED) \
+	     $(foreach lef,$(CELL_LEF) $(LIB_MACRO_LEF) $(SLICE_LEF),--lef $(lef)) \
+	     --out runs/compliance_$$level.rst || status=1; \
+	   if test -f runs/compliance_$$level.rst; then \
+	     python3 -m docutils --halt=warning runs/compliance_$$level.rst /dev/null || status=1; \
+	   fi; \
+	 done; \
+	 exit $$status
