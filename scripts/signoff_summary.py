@@ -33,9 +33,7 @@ RULES = {
     "check-flat-timing": Rule("flat timing", [(r"^flat_timing\.rpt: \d+ sections, all limits met$", 1)]),
     "check-boundary-clock": Rule("boundary clock", [(r"^boundary_clock\.rpt: \d+ sections, all limits met$", 1)]),
     "check-ir-shift": Rule("static IR drop in shift", [(r"^ir_shift\.rpt: \d+ sections, all limits met$", 1)]),
-    # Written apart from this file: either the layout checks' closing line
-    # or a PASS line of its own is read.
-    "check-crosstalk": Rule("crosstalk", [(r"^(\S+\.rpt: \d+ sections, all limits met|.*crosstalk.*\bPASS\b.*)$", 1)]),
+    "check-crosstalk": Rule("crosstalk", [(r"^crosstalk\S*: \d+ sections, all limits met$", 1)]),
     "check-floorplan": Rule("floorplan targets", [(r"^check_floorplan idm_slice: passed$", 1),
                                                   (r"^check_floorplan idm_top: passed$", 1)]),
     "check-scan-chains": Rule("scan chain lengths", [(r"^scan chains: .*: (pass|listed miss \(\S+\))$", 1)]),
