@@ -48,7 +48,11 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {[llength $clocks] > 1} {
-  set_clock_groups -asynchronous {*}[lmap clock $clocks {list -group [get_clocks $clock]}]
+  set groups {}
+  foreach clock $clocks {
+    lappend groups -group [get_clocks $clock]
+  }
+  set_clock_groups -asynchronous {*}$groups
 }
 set clock_ports [lmap clock $clocks {get_full_name [lindex [get_property [get_clocks $clock] sources] 0]}]
 set inputs [lsort [lmap port [all_inputs] {
