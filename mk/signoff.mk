@@ -22,7 +22,8 @@ SIGNOFF_CHECKS := gatesim-scan gatesim-reset check-flat-timing check-boundary-cl
 SIGNOFF_RESULTS := layout signoff-$(SLICE) signoff-$(TOP) $(SIGNOFF_CHECKS)
 
 # Every session of a check takes the build's thread count.
-signoff_threads = THREADS=$(THREADS) CHECK_THREADS=$(THREADS) GATESIM_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS)
+signoff_threads = THREADS=$(THREADS) CHECK_THREADS=$(THREADS) GATESIM_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS) \
+  XTALK_THREADS=$(THREADS)
 
 SIGNOFF_LAYOUT_FILES := $(foreach level,$(SLICE) $(TOP),$(foreach file,route.odb final.def final.v final.gds,\
   $(BUILD)/$(level)/$(file))) $(BUILD)/$(SLICE)/final.spef $(SLICE_VIEWS)
