@@ -16,18 +16,18 @@ set skew_limit  30.0
 # ------------------------------------------------------------------
 
 # Rising clock arrival at a pin, midway between early and late, in ps.
-# The path query does not start a timing update, so a slack query
-# runs one first.
+# The pin's own arrival properties are read: the worst path of a
+# vertex can carry an exception's tag, whose arrival counts from
+# another edge.
 proc clock_arrival {pin} {
   sta::worst_slack -max
-  set vertex [lindex [$pin vertices] 0]
   set times {}
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL" || $path eq {}} {
+  foreach property {arrival_min_rise arrival_max_rise} {
+    set time [get_property $pin $property]
+    if {$time eq {} || ![string is double -strict $time]} {
       return {}
     }
-    lappend times [sta::time_sta_ui [$path arrival]]
+    lappend times $time
   }
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
