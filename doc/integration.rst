@@ -7,163 +7,523 @@
 Grasmere-IDM iterative demapper: integration
 ===============================================
 
-1 Hand-off views
-================
-
-The block is delivered as the top's GDS with the slice abstracts and
-timing models, the constraints by mode, the cell-list script, and a Vt-mix
-and list-compliance report per level. The make targets that build each view
-are listed below.
-
-==========================  ==============================================
-View                        Built by
-==========================  ==============================================
-restricted libraries        ``make build/lib/approved_cells.txt``
-netlists                    ``make build/idm_slice/synth/idm_slice.v``
-                            and the same for idm_top
-placed databases and DEF    ``make place``
-slice abstract and models   ``make slice-views`` (SS, TT and FF, each
-                            written in a session of its own)
-compliance reports          ``make cell-reports``
-==========================  ==============================================
-
-Routed databases, GDS and SPEF follow with the clock tree and routing
-stages, which are not yet part of the flow.
-
-2 Clocks and resets
-===================
-
-clk and pclk enter on the south edge. The two clocks are asynchronous, and
-the only paths between them are the configuration and status handshakes
-and the reset synchronizers, each bounded by one core period. rst_n and
-presetn may be asserted asynchronously, must be held for at least 8 clk
-and 4 pclk cycles, and are released by the block's own synchronizers.
-
-3 Power
+1 Block
 =======
 
-The block is fed on its M9 straps under the chip's bumps. The static drop
-limit of 3% is shared as 2.5% for the top's grid and 0.5% inside a slice.
-The top's share assumes one bump per rail every 40 um in both directions,
-each modelled as feed points spread over its 16 um pad. A bump pattern
-with wider spacing must be checked again before it is accepted.
+The block is delivered as a hard macro of 461.32 x 396.32 um. It is the
+top level (``idm_top``) with its four hardened slices (``u_slice0`` to
+``u_slice3``), two staging macros and 32 store macros inside. Signals are
+routed on M1 to M7, and M8 and M9 carry the block's supply mesh, whose
+pins are the M9 straps. The symbol port is on the west edge, the prior
+and LLR ports are on the east edge, and APB, clocks, resets and scan are
+on the south edge (interface, section 1).
 
-4 Test
-======
+2 Views
+=======
 
-The chip's decompressor sees 104 chains: chains 0 to 7 are the top's own,
-and chain 8 + 24k + j is chain j of slice k. scan_en is held at 0 in
-functional mode and is never registered inside the block.
+2.1 Hand-off folder
+-------------------
 
-5 Decoder and transmitter
+``make handoff RUN=name`` gathers the views of both levels in
+``build/handoff/`` under the run's name. The folder is emptied first, so
+that no file of an earlier run can stand in for one that is missing. The
+slice's views come with the top's, because the top's netlist instantiates
+``idm_slice`` and a flat analysis reads both levels. The files are listed
+below.
+
+==================================  =======  =================================================
+File                                Level    Use
+==================================  =======  =================================================
+``idm_top.gds``                     top      layout, with the slices and cells merged in
+``idm_slice.gds``                   slice    layout of the slice
+``idm_top.lef``                     top      abstract for the chip's placement and routing
+``idm_slice.lef``                   slice    abstract, as the top's router reads it
+``idm_top_<corner>.lib``            top      timing model at SS, TT and FF, each written
+                                             in a session of its own corner
+``idm_slice_<corner>.lib``          slice    timing model at SS, TT and FF, likewise
+``idm_top.v``, ``idm_slice.v``      both     routed netlist, physical-only cells left out
+``idm_top.spef``                    top      parasitics of the routed top, every corner
+``idm_slice.spef``                  slice    parasitics of the routed slice, every corner
+``idm_top_func.sdc``                top      constraints of mode func, written flat
+``idm_top_shift.sdc``               top      constraints of mode shift, written flat
+``cell_list.py``                    library  script that derives the restricted libraries
+                                             from the kit
+restricted libraries                library  Liberty at SS, TT and FF, the macros' Liberty
+                                             and LEF, the technology and cell LEF, and the
+                                             lists of approved and removed cells
+``model_compare.txt``               both     timing models against the routed levels
+``MANIFEST.txt``                    all      size, SHA-256 and run of every file
+==================================  =======  =================================================
+
+The GDS of the top is the block for the chip's stream-out. The SRAM
+macros (fakeram) have an abstract and a typical Liberty view only, so the
+GDS holds no layout for them. The abstract of the top closes M1 to M7
+over the whole outline (flow/abstract.tcl). The timing models are written
+from the routed level with propagated clocks, so the clock insertion from
+the clk pin to the registers is part of their arcs. scan_en is left free
+when they are written, so its arcs stay in the models for the chip's scan
+timing.
+
+The netlists, SPEF files and restricted libraries together allow a flat
+analysis, as the flat timing check of section 9 makes it. Each level has
+one SPEF for every corner, because the kit's extraction has one set of
+rules. The SDC of each mode is written flat by OpenSTA on the routed top,
+with the port budgets set against the top's mean clock arrival at SS
+(section 4), and sources no other file. ``model_compare.txt`` compares
+each level's model at SS, TT and FF with its routed netlist and SPEF at
+the ports (input setup and hold, clock to output late and early), and
+closes with ``model compare: PASS`` when all six pairs were compared.
+
+The manifest gives each file's level, use, size, SHA-256 and run, the
+run being the name and commit, with a ``+`` for a build with local
+changes. It closes with ``handoff: PASS`` or ``handoff: FAIL``. It fails
+on a missing or empty file, on a view older than its level's routed
+database, on a file in the folder that it does not list, and on a model
+comparison that does not close with its pass line. A top whose layout
+extraction refuses has no SPEF, and the hand-off then fails on that file.
+The chain order (section 7) and the behavioural models of the macros
+(sim/) are not in the folder.
+
+2.2 Estimates
+-------------
+
+Every figure that rests on the SRAM macros' views is an estimate. Their
+Liberty views are typical only and serve every corner, with a derate of
+10% where the cells take 5%, and their power is a fixed figure per
+instance (5 mW per fakeram_256x128, 3 mW per fakeram7_64x256, 8 mW per
+fakeram7_256x256). This holds for the timing of every path to or from a
+store or a staging macro, and for the power and IR drop of both levels.
+
+2.3 Sign-off
+------------
+
+``make signoff`` builds the layout and judges both levels in the order
+below. The slice is judged before the top, because the top's levels
+check reads the slice's own run on the same GDS. A run of the sign-off
+command needs up to 36 GB, so runs from every checkout on the machine
+wait for each other on a lock.
+
+==========================  ==========================================================
+Step                        Purpose
+==========================  ==========================================================
+layout                      ``make route gds`` of both levels, every routed file present
+signoff-idm_slice           the sign-off command on the slice
+signoff-idm_top             the sign-off command on the top
+gatesim-scan                gate-level shift through all 104 chains
+gatesim-reset               four-state reset of the routed netlists, no control output
+                            unknown after reset
+check-flat-timing           flat timing across the level boundary (section 9.1)
+check-boundary-clock        clock arrival on both sides of the boundary (section 9.2)
+check-ir-shift              static IR drop in scan shift (section 9.3)
+check-crosstalk             slice timing under the top's wires (section 6)
+check-floorplan             floorplan targets of both levels
+check-scan-chains           chain lengths of both levels (section 7)
+check-routed                routed slack and router markers of each level
+cell-reports                cell-list compliance and Vt mix of every netlist and database
+equiv                       routed netlists proved equal to the RTL
+==========================  ==========================================================
+
+Each step's exit status and log go to ``build/signoff/steps/``.
+``build/signoff/summary.txt`` gives each step as PASS, PENDING (a miss
+that signoff/pending lists), FAIL or NOT RUN, and closes with a pass only
+when every step passed.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, listed below. Setup uncertainty
+is 21 ps and hold uncertainty 8 ps in every mode. On-chip variation is
+5% on cells and nets and 10% on the SRAM macros. Hold is checked at SS
+and at FF.
+
+=======  ============================  ==================  ============================
+Clock    Mode func                     Mode shift          Drives
+=======  ============================  ==================  ============================
+clk      714 ps (1.4 GHz at SS)        10 ns (100 MHz)     datapath, slices, scheduler
+pclk     10 ns, asynchronous to clk    10 ns (100 MHz)     APB register file only
+=======  ============================  ==================  ============================
+
+In mode func scan_en is held at 0, and the only paths between the two
+clocks are the configuration and status handshakes and the reset
+synchronizers, each bounded by one core period (714 ps). In mode shift
+scan_en is held at 1 and the tester runs both clocks at 100 MHz. The
+shift constraints give the two clocks rising edges at the same time, and
+a lockup latch sits at each change of clock in a chain (section 7).
+
+3.2 Clock entry and tree
+------------------------
+
+clk enters on the south edge at the foot of the vertical channel
+(x = 253.16 um). The top's tree rises to the block's centre and branches
+along the horizontal channel to each slice's clock pin, in the middle of
+the slice's control edge. The top's tree is built against the slice's
+insertion (specification, section 12). It reaches the slices' clock pins
+earlier than the top's own registers by the insertion that the slice's
+timing model gives, so that the registers on both sides of each slice
+boundary are clocked together. The slice's mean insertion in run F5 is
+277.0 ps at SS (section 9.5). The boundary clock check of section 9.2
+measures the result.
+
+3.3 Resets
+----------
+
+Both resets are asserted asynchronously at the ports, synchronized in
+their own domain by two flops, and act synchronously (specification,
+section 10). The core reset reaches the slices through one register at
+the top and one in the slice. The minimum lengths are listed below.
+
+=========  ==============  ==============================================================
+Reset      Minimum length  Action
+=========  ==============  ==============================================================
+rst_n      8 clk cycles    clears every frame, tag, slot, stream, pass and stall buffer
+                           and the core's copy of the configuration, but not the
+                           memory contents
+presetn    4 pclk cycles   returns the APB registers to their defaults, which are then
+                           sent to the core
+=========  ==============  ==============================================================
+
+sym_ready, pri_ready and llr_valid are low while the core reset is
+active, and apb_pready is low while the APB reset is active. After the
+core reset is released, the core requests the configuration, and
+sym_ready and pri_ready stay low until it has arrived. The core takes a
+configuration only while the synchronized presetn is high, so a core
+released before the APB reset waits for the APB reset to end and for
+the defaults that follow it. In the four-state reset simulation of run
+F5 (runs/checks_layout.txt), with presetn released 38.4 ns after rst_n,
+sym_ready rose 93 clk cycles after the core's release, and no control
+output was unknown after reset. llr_data and scan_out may be unknown
+after reset, because the memories and the data registers are not
+cleared.
+
+rst_n and presetn have no port budget. Each is bounded by a maximum
+delay of 714 ps to the first stage of its synchronizer.
+
+4 Port budgets
+==============
+
+A port budget is the part of the cycle that the chip takes outside the
+block. For an input it is the latest arrival at the pin, and for an
+output the time that the chip needs from the pin to its capture. Every
+budget counts from the mean arrival of the port's clock at the block's
+registers at SS. The constraints take it with the sign-off command's
+``at_mean_arrival`` helper, which names as reference pin the register
+clock pin nearest the mean arrival once the tree is built. The
+flattened SDC of the hand-off keeps the reference pin chosen at SS, and
+every corner times from that pin's own arrival. The budgets of
+constraints/idm_top (io_sym.sdc, io_pri.sdc, io_llr.sdc, io_apb.sdc and
+io_scan.sdc) are listed below.
+
+=========  ==========================================  ===  =====  ========  =========  ===
+Interface  Ports                                       Dir  Clock  Max,      Max,       Min
+                                                                   func      shift
+=========  ==========================================  ===  =====  ========  =========  ===
+symbol     sym_valid, sym_sof, sym_data                in   clk    290 ps    290 ps     0
+symbol     sym_ready                                   out  clk    290 ps    290 ps     0
+prior      pri_valid, pri_sof, pri_tag, pri_data       in   clk    320 ps    320 ps     0
+prior      pri_ready                                   out  clk    320 ps    320 ps     0
+LLR        llr_valid, llr_sof, llr_tag, llr_pass,      out  clk    320 ps    320 ps     0
+           llr_data
+LLR        llr_ready                                   in   clk    320 ps    320 ps     0
+APB        apb_psel, apb_penable, apb_pwrite,          in   pclk   4 ns      4 ns       0
+           apb_paddr, apb_pwdata
+APB        apb_prdata, apb_pready, apb_pslverr         out  pclk   4 ns      4 ns       0
+scan       scan_en, scan_in                            in   clk    7.14 ps   4 ns       0
+scan       scan_out                                    out  clk    7.14 ps   4 ns       0
+=========  ==========================================  ===  =====  ========  =========  ===
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded
+with 10 fF. The functional and APB ports keep their budgets in mode
+shift, so that every port stays constrained there. The scan ports carry
+no data in mode func and take a token 1% of the core period there. A
+minimum delay of 0 means that the block meets hold for an input that
+changes right at the reference edge, and that its outputs do not change
+before that edge.
+
+The integrator supplies clk at the block's clk pin and pclk at its pclk
+pin. The chip's side of each port is then timed against the block's own
+mean register arrival, not against the clock pin. The chip's interface
+registers must be clocked at that arrival, with the chip's tree balanced
+against the insertion in the top's timing model, or the difference must
+come out of the chip's share of the cycle.
+
+5 Power
+=======
+
+The static drop limit of 3% of the supply is shared as 2.5% for the
+top's grid and 0.5% inside a slice, and each level is judged against its
+own share. The top's grid is the M8 and M9 mesh (1.6 um straps at a
+10.08 um pitch) down through M7 to the slices' M6 straps, with 45 VDD and
+46 VSS pin shapes on M9. The slice is fed at its M6 pins.
+
+The top's share assumes that the chip feeds the M9 straps from bumps,
+one per rail every 40 um in both directions, each spread over its 16 um
+pad (review log, finding 8). No analysis of the block has modelled that
+pattern. The top's sign-off configuration gives no feed points (no
+sources in its power settings), so sign-off feeds each supply along the
+whole length of its M9 pin shapes, which is an ideal supply. The top's
+figure below is therefore a lower bound for the bump pattern. A bump
+pattern must be analysed with the block's grid before it is accepted,
+and one with a wider spacing than 40 um must not be assumed to meet the
+share. The figures are listed below.
+
+=====  =====  ==========================  ============  =======  ==============================
+Level  Mode   Condition                   Drop          Limit    Run
+=====  =====  ==========================  ============  =======  ==============================
+top    func   typical corner, M9 pins     1.13%         2.5%     sign-off of run F5
+              fed along their length      (7.9 mV of
+                                          0.7 V)
+top    func   mesh at twice the present   3.4%          2.5%     sign-off of an earlier layout
+              pitch                                              (run record R06)
+slice  func   M6 pins fed                 pass          0.5%     sign-off of run F5
+slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
+                                          0.13% VSS              run F5
+top    shift  25% toggle, SS              not measured  2.5%     run F5, the top had no SPEF
+=====  =====  ==========================  ============  =======  ==============================
+
+6 Routing over the slices
 =========================
 
-The block takes the chip's symbols and hands LLRs to the decoder with the
-Gray map, bit order and nominal sample values of the specification
-(section 3). No transmitter mapping was given for the block, so the
-chip's transmitter and the decoder must be checked against that table at
-integration. A transmitter that reads the sign bit the other way inverts
-every sign-bit LLR, which is half of all bits, and no frame decodes.
+Each slice routes on M1 to M6 and leaves one M6 track in every 0.192 um
+period free, at an offset of 0.144 um, so every third M6 track is
+reserved for the top. The slice's abstract closes M1 to M5 over the
+whole slice and the slice's own two tracks of each M6 period, so the
+top's router can reach the inside of a slice only on the reserved M6
+tracks or on M7. The slice is extracted and signed off with the reserved
+tracks empty.
 
-The decoder must return the priors of every complete pass 1 or 2. Before
-software writes FLUSH, and before rst_n is released, it must discard the
-passes whose priors it still owes and confirm this (specification
-section 5.4), because a late stream would be taken for the next group
-that uses the same tag.
+The top must route no signal over a slice unless the crosstalk check
+(``make check-crosstalk``) passes on the layouts of both levels. The
+check extracts the slice with a wire on every reserved track and times
+it with twice the coupling to those wires on late paths and none on
+early ones, at SS for setup and FF for hold, in modes func and shift. It
+fails on a negative slack in that case. It also fails on a top wire
+over a slice that this bound does not cover, which is any wire off the
+reserved M6 tracks and any wire on M7 or above, on a slice shape on a
+reserved track, on a failed session and on a missing section (run
+record R09, section 6).
 
-5 Layout checks
+On the layouts of run F5 the top has no wire over a slice. The top's
+shapes that touch a slice are pin landings and vias at its edge, none
+deeper than 0.064 um. With every reserved track occupied, the F5 slice
+misses setup at SS by 81.4 ps on 17 endpoints, all at input ports
+(scan_in, llr_next, pri_valid and pri_tag), and hold at FF by 3.4 ps in
+func and 0.8 ps in shift (run record R09, section 2). The reserved tracks
+therefore cannot carry the top's buses until the slice is closed against
+them. In F5 the west slices' lanes run through the channels.
+
+RELEASE FIGURE: crosstalk
+
+Chip wires over the block are outside this analysis. The top's abstract
+closes M1 to M7 over the whole outline, and M8 and M9 hold the block's
+mesh, so no chip signal should be routed over the block.
+
+7 Scan
+======
+
+Scan is full, with clock gating, and the chip's decompressor sees 104
+chains. scan_en, scan_in and scan_out are never registered inside the
+block. scan_en is a buffer tree, timed in mode shift and held at 0 in
+mode func. The chains are listed below (signoff/pending, stitch of run
+T3).
+
+=======  ======  ==========  ==================================  ====================
+Level    Chains  Length      Ports                               Clocks
+=======  ======  ==========  ==================================  ====================
+top      8       442 to 443  scan_in[7:0], scan_out[7:0]         clk, and pclk in one
+                                                                 chain
+slice k  24      382         scan_in[8+24k+j] and                clk
+                             scan_out[8+24k+j] for chain j
+=======  ======  ==========  ==================================  ====================
+
+Slice k is ``u_slice<k>`` (k = 0 to 3) and j runs from 0 to 23. The
+spread across the 104 chains is (443 - 382) / 443 = 13.8% against the
+specification's 5%, because the top holds 3,539 flops against the 3,056
+that a third of a slice would need. It is listed as open (section 10),
+and no logic is added to reach a length.
+
+The top chain that holds the pclk registers changes clock twice. At
+each change a lockup latch (DLLx1) clocked by the clock of the flop
+before it feeds the next flop's scan input, so the top has two latches.
+Their output paths are bounded by a maximum delay of one core period. A
+scan flop of the kit has only an inverted output, so each scan input
+takes the previous flop's inverted output and the data inverts at every
+flop. The order of each chain is in the stitch reports
+(``build/idm_top/reports/scan_chains.rpt`` and the slice's), which the
+hand-off folder does not hold.
+
+The chains shift at 100 MHz on both clocks, with the scan ports' budget
+of 4 ns (section 4). The IR drop in shift assumes that every input and
+register output toggles at 25% of the shift clocks (section 9.3). In
+run F5 the gate-level shift simulation passed through all 104 chains
+(runs/checks_layout.txt). The chains are inserted in the layout, so the
+equivalence proofs of the routed netlists hold scan_en at 0 and leave
+the chains out. The shift simulation alone covers them.
+
+8 Decoder and transmitter
+=========================
+
+The block takes the chip's symbols and hands LLRs to the decoder with
+the Gray map, bit order and nominal sample values of the specification
+(section 3). The sign bit b0 is 0 for a positive level, the magnitude
+bit b1 is 0 for an outer level, a noiseless sample of level a has the
+value 32 a, and a positive LLR favours bit value 0. No transmitter
+mapping was given for the block, so the chip's transmitter and the
+decoder must be checked against that table at integration. A
+transmitter that reads the sign bit the other way inverts every
+sign-bit LLR, which is half of all bits, and no frame decodes.
+
+The decoder must return the priors of every complete pass 1 or 2. It
+knows a group only by its 2-bit tag, so a late stream for a released tag
+would be taken for the next group on that tag, with no flag set. Both
+ways of releasing a tag therefore carry a rule for the decoder
+(specification, section 5.4).
+
+Before software writes FLUSH, the decoder must hold llr_ready low,
+finish any prior stream that it has begun, discard every pass whose
+priors it has not returned, and confirm this to software. Software then
+writes FLUSH and waits until XFER[0] reads 0, and the decoder raises
+llr_ready again.
+
+Before rst_n is released, the decoder must discard every pass that it
+has received from the block, whole or in part, and every prior stream
+that it has not sent, and confirm this. A decoder reset together with
+the block meets this rule.
+
+9 Layout checks
 ===============
 
 Three checks cover what the sign-off command does not measure across
 the level boundary. Each is a make target that runs OpenSTA or OpenROAD
-sessions of four threads, writes its report under ``build/checks/`` and
-fails on a miss, a missing input, a missing report section, an unparsed
-line or a session that stops. The checks read the routed views of both
-levels (``final.v``, ``final.spef`` and ``final.def``). Another file can
-be named by the variables ``CHECK_TOP_NETLIST``, ``CHECK_TOP_SPEF``,
-``CHECK_TOP_DEF`` and the ``CHECK_SLICE_`` variables of the same
-names, for example a placed
-DEF with its estimated parasitics. The limits are listed below.
+sessions of four threads (``CHECK_THREADS``), writes its report under
+``build/checks/`` and fails on a miss, a missing input, a missing report
+section, an unparsed line or a session that stops. The checks read the
+routed views of both levels (``final.v``, ``final.spef`` and
+``final.def``). Another file can be named by the variables
+``CHECK_TOP_NETLIST``, ``CHECK_TOP_SPEF``, ``CHECK_TOP_DEF`` and the
+``CHECK_SLICE_`` variables of the same names, for example a placed DEF
+with its estimated parasitics. The limits are listed below.
 
-=========================  ================================================  ==========================
-Target                     Measurement                                       Limit
-=========================  ================================================  ==========================
-``check-flat-timing``      setup and hold at SS and FF, modes func and       no negative slack
-                           shift, top and slices linked flat and again
-                           with the slice timing models
-``check-boundary-clock``   mean clock arrival at the registers of each       30 ps spread (project's
-                           slice and at the top's boundary registers,        own limit)
-                           mode func, SS, TT and FF
-``check-ir-shift``         static drop on VDD and VSS of each level in       0.5% in the slice, 2.5%
-                           scan shift                                        at the top, of 0.63 V
-=========================  ================================================  ==========================
+==========================  ==============================================  ==========================
+Target                      Measurement                                     Limit
+==========================  ==============================================  ==========================
+``check-flat-timing``       setup and hold at SS and FF, modes func and     no negative slack, overall
+                            shift, top and slices linked flat with both     and through the slice
+                            levels' parasitics, and again with the slice    pins, and unannotated
+                            timing models                                   drivers at most 0.5% of
+                                                                            the nets
+``check-boundary-clock``    mean clock arrival at the registers of each     30 ps spread (project's
+                            slice and at the top's boundary registers,      own limit)
+                            mode func, SS, TT and FF
+``check-ir-shift``          static drop on VDD and VSS of each level in     0.5% in the slice, 2.5%
+                            scan shift                                      at the top, of 0.63 V
+==========================  ==============================================  ==========================
 
-5.1 Flat timing
+9.1 Flat timing
 ---------------
 
 The top's netlist is linked with the slice's, so every slice instance is
-a module. The top SPEF is read, then the slice SPEF once for each
-instance with ``read_spef -path``, and the mode's SDC with propagated
-clocks. One corner is loaded a session. The worst paths through the
-slice pins are listed apart from the worst path overall. A second
-session reads the top with the slice timing model of the same corner,
-and the flat report sets both sets of figures side by side, so that an
-optimistic model shows as a negative difference.
+a module. The top's SPEF is read, then the slice's SPEF once for each
+instance with ``read_spef -path``, so every path across a slice boundary
+is judged with the parasitics of both levels. The mode's SDC is read with
+propagated clocks, and one corner is loaded a session. The worst paths
+through the slice pins (clk aside) are listed apart from the worst path
+overall. A second session reads the top with the slice timing models of
+the same corner, and the flat report sets both sets of figures side by
+side, so that an optimistic model shows as a negative difference.
 
-5.2 Boundary clock
+9.2 Boundary clock
 ------------------
 
-The model session gives the top tree's arrival at each slice's clk pin.
-A session of the slice alone gives its own insertion from the clk pin
-to its registers (minimum, mean and maximum). The flat session gives
-the register arrivals of each slice and of the top's registers that
-drive slice inputs or take slice outputs. The spread of those five mean
-arrivals is held to 30 ps.
+The arrival at a clock pin is read from the pin's own arrival
+properties, midway between its early and late rising arrival. The worst
+path through a pin is not used, because it can carry an exception's tag
+whose arrival counts from another edge. The model session gives the top
+tree's arrival at each slice's clk pin. A session of the slice alone
+gives its own insertion from the clk pin to its registers (minimum,
+mean and maximum). The flat session gives the register arrivals of each
+slice and of the top's registers that drive slice inputs or take slice
+outputs. The spread of those five mean arrivals is held to 30 ps. Stores
+are left out, since each hangs on a leaf of the register tree.
 
-5.3 IR drop in scan shift
+9.3 IR drop in scan shift
 -------------------------
 
 Every input and register output toggles at 25% of the shift clocks
 (100 MHz, from the shift SDC), and the power is taken at SS. Each store
-is given a fixed power in place of its view's (5 mW per
-fakeram_256x128, 3 mW per fakeram7_64x256, 8 mW per fakeram7_256x256).
-At the top each slice is a macro whose power is the slice's own shift
-power from the slice run. Each grid is fed at its block pins on their
-one layer (M6 in the slice, M9 at the top), as sign-off feeds it. M8
-and M9 are given the resistance of the kit's extraction rules, because
-the platform gives them none.
+is given the fixed power of section 2.2 in place of its view's. At the
+top each slice is a macro whose power is the slice's own shift power
+from the slice's part of the check. Each grid is fed at its block pins on
+their one layer (M6 in the slice, M9 at the top), as sign-off feeds it.
+M8 and M9 are given the resistance of the kit's extraction rules,
+because the platform gives them none.
 
-5.4 Running the checks
+9.4 Running the checks
 ----------------------
 
 The three targets are run as ``make check-flat-timing``,
-``make check-boundary-clock`` and ``make check-ir-shift``. A func
+``make check-boundary-clock`` and ``make check-ir-shift``, or together
+as ``make checks``, and ``make signoff`` runs each as a step. A func
 session of the timing check also writes the boundary clock figures of
 its corner, so both targets in one make call share those sessions. The
 slice is checked before the top, whose IR session reads the slice's
 shift power from the slice's report.
 
-5.5 Results
+9.5 Results
 -----------
 
-The checks were run with the routed slice (``build/idm_slice/final.v``,
-``final.spef`` and ``final.def`` of one routing run, and the slice views
-of the run before) and the placed top (``build/idm_top/place.def``, with
-a netlist and estimated parasitics written from it). The top had no
-clock tree, so its timing and clock figures are not meaningful, and
-both timing checks missed, as they must. The slice figures follow.
+The slice's figures of run F5 (runs/checks_layout.txt) are listed below.
 
-=======================================  ========  ========  ========
-Figure                                   SS        TT        FF
-=======================================  ========  ========  ========
-slice insertion, minimum (ps)            251.4     187.6     151.4
-slice insertion, mean (ps)               263.3     198.0     160.7
-slice insertion, maximum (ps)            294.7     220.4     180.2
-slice shift power (mW, 38.0 in stores)   45.8
-slice drop VDD and VSS (% of 0.63 V)     0.20
-=======================================  ========  ========  ========
+=========================================  ========  ========  ========
+Figure, slice of run F5                    SS        TT        FF
+=========================================  ========  ========  ========
+insertion from clk pin, minimum (ps)       266.62    197.25    156.91
+insertion from clk pin, mean (ps)          277.04    206.93    166.73
+insertion from clk pin, maximum (ps)       290.91    219.69    179.40
+shift power (mW, 38.00 in the stores)      44.24
+shift drop, VDD (% of 0.63 V)              0.12
+shift drop, VSS (% of 0.63 V)              0.13
+=========================================  ========  ========  ========
 
-The top's IR run stopped on the placed top, because the VDD pins of
-u_slice2 and u_slice3 and 70 M6 straps over the south slices were not
-connected to the grid (PSM-0069). The top's drop is therefore not yet
-measured.
+On run F5 the top's parts of the three checks did not run. Extraction
+refused the top's layout while its four router markers stood, so the
+top had no SPEF, and each check failed, as it must.
+
+RELEASE FIGURES: layout checks
+
+10 Open items
+=============
+
+The items below are open. The first two are listed in signoff/pending
+with their figures. The mutant survivors are those of the notes
+of the idm_top testbench (section 5.2), which no bench run shows and no proof covers. The
+equivalence checker found each of them to reach its module's ports or a
+store's pins, so the reasoning that no port of the block can show them
+stands unproved.
+
+==================  ==========================================  ===============  ============================
+Item                Figure                                      Limit            Run
+==================  ==========================================  ===============  ============================
+chain spread        13.8% (slice chains of 382 flops, top       within 5%        stitch of run T3
+                    chains of 442 to 443)
+slice utilization   60.5% routed                                62% +- 1 point   R07-B (run record R07,
+                                                                                 section 4)
+mutant survivors    top14 (staging first-beat flag), top103     a test or a      sign-off of the top at
+                    (backward burst read at step 1), top105     proof each       ea58ab0, sign-off of the
+                    (forward write not waiting for the burst),                   slice of run F5
+                    slice6 (correlation block-end flag without
+                    its reset)
+==================  ==========================================  ===============  ============================
+
+RELEASE FIGURES: open items
+
+The points below are not covered by any analysis of the block.
+
+- The IR drop with the chip's bump pattern (section 5).
+- Chip wires over the block (section 6).
+- The SRAM macros' layout, and their timing and power at any corner but
+  typical (section 2.2).
+- The scan chains in the equivalence proofs, which run with scan_en at
+  0 (section 7).
