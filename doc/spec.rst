@@ -113,7 +113,7 @@ The LLR signs are those of pass 1 for a noiseless sample at the nominal
 value. There A0 and A1 are at least 64 in magnitude, so every LLR_SHIFT up
 to 6 keeps a nonzero LLR of the stated sign. The chip's transmitter and
 the decoder must use the same map, bit order and scale (integration
-notes, section 5).
+notes, section 8).
 
 4 Processing
 ============
