@@ -103,6 +103,10 @@ set clock_pin [list clk south [expr {
 # ------------------------------------------------------------------
 
 set routing_layers        {M2 M7}
+
+# Layers closed to the top's signals over each slice, and the margin kept
+# open inside the slice's edges for the pin landings (um)
+set partition_route_blockages {{M6 M7} 1.0}
 set clock_layers          {M4 M7}
 
 # ------------------------------------------------------------------

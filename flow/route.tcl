@@ -23,6 +23,27 @@ read_constraints
 # Global route
 # ------------------------------------------------------------------
 
+# No signal of the level runs over a partition on the listed layers: a
+# wire on the slice's reserved M6 tracks costs its inputs 50 to 81 ps of
+# setup at SS (runs/r09_crosstalk.rst). The global routes get no capacity
+# there, and the detailed routes follow them; a routing obstruction
+# would meet the power straps on M7 as shorts. The region stops short of
+# the partition's edges, where the wires land on its pins.
+if {[info exists partition_route_blockages]} {
+  lassign $partition_route_blockages blocked_layers margin
+  set count 0
+  foreach inst [instances_of $partition_cell] {
+    set box [$inst getBBox]
+    set region [list [expr {[microns [$box xMin]] + $margin}] [expr {[microns [$box yMin]] + $margin}] \
+      [expr {[microns [$box xMax]] - $margin}] [expr {[microns [$box yMax]] - $margin}]]
+    foreach name $blocked_layers {
+      set_global_routing_region_adjustment $region -layer $name -adjustment 1.0
+      incr count
+    }
+  }
+  puts "routing regions closed over partitions: $count"
+}
+
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
