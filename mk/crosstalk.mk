@@ -25,6 +25,13 @@ XTALK_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 XTALK_MILLER_LATE  ?= 2
 XTALK_MILLER_EARLY ?= 0
 
+# The top keeps its signals off the slices (partition_route_blockages in
+# flow/idm_top.tcl), because the slice misses setup with the tracks
+# occupied. The occupied case is then timed and reported, and the top's
+# wires over the slices are judged instead. Set 1 for a top that routes
+# on the reserved tracks.
+XTALK_JUDGE_TRACKS ?= 0
+
 XTALK_MODES   ?= func shift
 XTALK_CORNERS ?= SS FF
 XTALK_CASES   := base tracks
@@ -78,7 +85,7 @@ $(XTALK_DIR)/tracks_late.spef $(XTALK_DIR)/tracks_early.spef $(XTALK_PARTS)/coup
 # ------------------------------------------------------------------
 
 # $(call xtalk_timing_env,CASE,MODE,CORNER)
-xtalk_timing_env = $(xtalk_env) CROSSTALK_STEP=timing CROSSTALK_CASE=$(1) \
+xtalk_timing_env = $(xtalk_env) CROSSTALK_STEP=timing CROSSTALK_CASE=$(1) CROSSTALK_JUDGE_TRACKS=$(XTALK_JUDGE_TRACKS) \
   CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) CROSSTALK_LIBS="$(call libs,$(SLICE),$(3))" \
   CROSSTALK_SDC=constraints/$(SLICE)/$(2).sdc \
   CROSSTALK_SPEF=$(XTALK_DIR)/base.spef \

@@ -517,8 +517,12 @@ foreach check {setup hold} {
   ::check::figure ${check}_endpoints [dict size $ends]
   ::check::figure ${check}_violations $negative
   ::check::figure ${check}_tns_ps $total
-  if {$case eq "tracks" && [dict exists $bound $corner] && [dict get $bound $corner] eq $check} {
+  set judged [expr {![info exists ::env(CROSSTALK_JUDGE_TRACKS)] || $::env(CROSSTALK_JUDGE_TRACKS)}]
+  if {$case eq "tracks" && [dict exists $bound $corner] && [dict get $bound $corner] eq $check && $judged} {
     ::check::limit ${check}_wns_ps $worst min 0.0 ps
+  } elseif {$case eq "tracks" && [dict exists $bound $corner] && [dict get $bound $corner] eq $check} {
+    ::check::figure ${check}_wns_ps $worst ps
+    ::check::note "not judged: the top routes no signal over a slice, which the section top_wires judges"
   } else {
     ::check::figure ${check}_wns_ps $worst ps
   }
