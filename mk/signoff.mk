@@ -52,7 +52,9 @@ signoff_layout = $(signoff_make) route gds && \
   done && echo "layout: every file written"
 
 # $(call signoff_run,LEVEL)
-signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+SIGNOFF_FLAGS ?=
+signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
 
 .PHONY: signoff check-scan-chains
 

@@ -1,18 +1,18 @@
 name,figure,value
 idm_slice,bench_line_symbols_per_kcycle,5333
 idm_slice,bench_loaded_turnaround_cycles,295
-idm_slice,cell_area_um2,10663.3
+idm_slice,cell_area_um2,9338.9
 idm_slice,core_area_um2,34546.9
 idm_slice,die_area_um2,35404.2
 idm_slice,excepted_endpoints,0
 idm_slice,exceptions,2
-idm_slice,hold_slack_ns,0.017724
+idm_slice,hold_slack_ns,0.013649
 idm_slice,period_ns,0.714
-idm_slice,power_mw,96.8061
-idm_slice,setup_slack_ns,0.057424
+idm_slice,power_mw,93.2839
+idm_slice,setup_slack_ns,0.02177
 idm_slice,synth_cells,52521
 idm_slice,timed_endpoints,39304
-idm_slice,wire_length_um,464086
+idm_slice,wire_length_um,438063
 idm_top,bench_line_symbols_per_kcycle,5333
 idm_top,bench_loaded_turnaround_cycles,295
 idm_top,bench_turnaround_cycles,32
