@@ -21,7 +21,8 @@ follows it. Findings 14 to 20 come from a reading of the changed
 specification after RTL freeze (port inputs registered at their pins, a
 lane register and stream controls for each slice, a two-entry LLR output
 buffer), made before the RTL was changed. Runs T1 and later are named in
-runs/README.rst.
+the run table. Finding 21 is case 5 of the second reading, answered
+after the layout could be extracted.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,18 @@ runs/README.rst.
      - low
      - One read select copy per lane and one for the beat fields.
      - sign-off slack on the output ports.
+   * - 21
+     - The slice is extracted and signed off with every reserved M6 track
+       empty, while the top may route its buses on them. With a wire on
+       every reserved track, coupling counted twice for late delays and
+       not at all for early ones, the slice misses setup at SS by 81.4 ps
+       (F5) and 50.3 ps (T6) on its input ports (scan_in, llr_next,
+       pri_valid, pri_tag), and hold at FF by 3.4 and 16.4 ps. The T6 top
+       also ran one wire on M7 90 um over a slice.
+     - high
+     - The top routes no signal over a slice: its global router has no
+       capacity on M6 and M7 over each slice, 1 um inside its edges
+       (specification section 12). The reserved tracks stay free.
+     - ``make check-crosstalk`` (run record R09): the occupied case is
+       timed and reported, and any top wire over a slice fails it; seen
+       to fail on T6, met on T7 and the release run.

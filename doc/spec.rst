@@ -617,8 +617,11 @@ block          461.32 x 396.32  182,830 um2, aspect ratio 1.16:1
 Inside a slice, the four symbol stores stand in two columns along the west
 edge and the three prior stores and u_fwd along the east edge, all with
 their pins toward the datapath in the middle. Stacked stores keep 0.48 um
-apart. Slices route on M1 to M6 and leave every third M6 track free for
-the top, which routes on M1 to M7. M8 and M9 carry the top's power mesh.
+apart. Slices route on M1 to M6 and leave every third M6 track free.
+The top routes on M1 to M7 but no signal over a slice: with a wire on
+every free track the slice's inputs miss setup by up to 81 ps at SS
+(run record R09), so the top's global router has no capacity on
+M6 and M7 over the slices. M8 and M9 carry the top's power mesh.
 The static drop limit of 3% is shared as 2.5% for the top and 0.5% inside
 a slice.
 

@@ -152,26 +152,39 @@ as well as on any M6 wire off the reserved tracks. A flat timing run of
 the top with its slices was not made, because the top's layout cannot
 be extracted while its shorts stand.
 
-4 Proposed fix
-==============
+4 Fix
+=====
 
-No flow setting was changed. Two ways out are open.
+The run of the same check on layout T6 (the new top RTL, and a slice
+routed by the corrected flow) read the occupied case 50.3 ps short of
+setup at SS and 16.4 ps short of hold at FF, and found one top wire on M7
+running 90 um over u_slice3 (net1678). Closing the slice against the
+occupied tracks would ask the repairs to see wires that do not exist in
+the slice, on the very ports that take the top's budgets, so the top is
+kept off the slices instead. The top's route stage gives the global
+router no capacity on M6 and M7 over each slice, 1 um inside its edges
+(partition_route_blockages in flow/idm_top.tcl), and the detailed routes
+follow the global ones. A routing obstruction was tried first and met
+the M7 power straps as 296 shorts.
 
-The top may route no signal over a slice. Adding M6 to the slice's
-closed abstract layers (abstract_closed_layers) and keeping the top's
-M7 off the slices makes this hold by construction. The F5 top already
-meets it, so the slice's sign-off holds as it stands. The occupied
-case of the check would then no longer apply, and its section on the
-top's wires alone would guard the rule.
+With the top kept off the slices the occupied case no longer arises. The
+check still times and reports it, and judges the top's wires over the
+slices instead (XTALK_JUDGE_TRACKS=1 in mk/crosstalk.mk restores the old
+verdict for a top that routes on the tracks). Trial T7, the layout that
+the release run rebuilds, has no top wire over any slice, as the table
+below shows.
 
-If the buses must cross the slices, the slice must be closed against
-the occupied tracks: the repairs would have to see the aggressor wires
-(the extraction of this check), with about 82 ps of setup to win back on
-the scan_in, llr_next and pri_* inputs and 4 ps of hold on the chain
-hops and shift inputs. Keeping the slice's clock nets and long port
-nets off the M6 tracks beside the reserved ones, or shielding the
-reserved tracks with ground wires, would remove most of the coupling at
-the cost of M6 tracks.
+==========  ===========  ==========  ========  =========  ===========
+Slice       Edge shapes  Deepest     Reserved  Off track  M7 and up
+==========  ===========  ==========  ========  =========  ===========
+u_slice0    472          0.064 um    0         0          0
+u_slice1    453          0.064 um    0         0          0
+u_slice2    464          0.064 um    0         0          0
+u_slice3    460          0.064 um    0         0          0
+==========  ===========  ==========  ========  =========  ===========
+
+The reserved tracks stay free in the slice, for a later top that closes
+the slice against them.
 
 5 Not covered
 =============
@@ -187,8 +200,9 @@ the cost of M6 tracks.
   extraction nor this one.
 - Stretches under 2 um and the 140 tracks under the supply straps are
   left empty. TT was not run.
-- The figures belong to the F5 layouts of both levels. A new layout of
-  either needs the check run again.
+- The figures of sections 2 and 3 belong to the F5 layouts of both
+  levels, those of section 4 to T6 and T7. A new layout of either needs
+  the check run again.
 
 6 Check
 =======
