@@ -16,24 +16,38 @@ signoff_slice.txt and signoff_top.txt). Hold, DRC and routed overflow are
 not measured before the clock tree and routing, so those columns read
 "n/m" (not measured); DRC of the F runs is the router's marker count.
 
-===  =======  =========  =============  ========  ========  ====  ========  ===  ==========  ======================
-Run  Commit   Level      Stage          WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Cell area   Record
-===  =======  =========  =============  ========  ========  ====  ========  ===  ==========  ======================
-R01  48f9642  both       synthesis      n/m       n/m       n/m   n/m       n/m  see record  r01_first_synthesis
-P1   48f9642  idm_slice  placement      -55.3     -9.98     n/m   0         n/m  8,289 um2   r02_slice_placement
-P1   48f9642  idm_top    placement      -371.0    -9.23     n/m   6,169     n/m  1,927 um2   r03_top_placement
-P2   07ace22  idm_slice  placement      -24.7     -0.42     n/m   0         n/m  8,698 um2   r02_slice_placement
-P2   fd3101c  idm_top    placement      -236      -1.14     n/m   3,319     n/m  1,971 um2   r03_top_placement
-P3   f0ec1c3  idm_slice  placement      +7.6      0         n/m   0         n/m  8,701 um2   r04_placement_closure
-P3   f0ec1c3  idm_top    placement      +45.8     0         n/m   382       n/m  1,781 um2   r04_placement_closure
-P4   72aef32  idm_slice  place, chains  +6.1      0         n/m   0         n/m  8,689 um2   r05_scan_stitching
-P4   72aef32  idm_top    place, chains  +50.1     0         n/m   227       n/m  1,819 um2   r05_scan_stitching
-F2   1edbb81  idm_slice  routed         0         0         0     0         0    10,030 um2  r06_routing_and_freeze
-F2   1edbb81  idm_top    routed         -305.5    -195.1    0     n/m       5    2,667 um2   r06_routing_and_freeze
-F5   b859c5b  idm_slice  routed         0         0         0     0         0    10,802 um2  r06_routing_and_freeze
-F5   b859c5b  idm_top    routed         -445.5    -264.4    -3.2  n/m       4    2,981 um2   r06_routing_and_freeze
-===  =======  =========  =============  ========  ========  ====  ========  ===  ==========  ======================
+====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
+Run   Commit   Level      Stage          WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
+====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
+R01   48f9642  both       synthesis      n/m       n/m       n/m    n/m       n/m  see record  r01_first_synthesis
+P1    48f9642  idm_slice  placement      -55.3     -9.98     n/m    0         n/m  8,289 um2   r02_slice_placement
+P1    48f9642  idm_top    placement      -371.0    -9.23     n/m    6,169     n/m  1,927 um2   r03_top_placement
+P2    07ace22  idm_slice  placement      -24.7     -0.42     n/m    0         n/m  8,698 um2   r02_slice_placement
+P2    fd3101c  idm_top    placement      -236      -1.14     n/m    3,319     n/m  1,971 um2   r03_top_placement
+P3    f0ec1c3  idm_slice  placement      +7.6      0         n/m    0         n/m  8,701 um2   r04_placement_closure
+P3    f0ec1c3  idm_top    placement      +45.8     0         n/m    382       n/m  1,781 um2   r04_placement_closure
+P4    72aef32  idm_slice  place, chains  +6.1      0         n/m    0         n/m  8,689 um2   r05_scan_stitching
+P4    72aef32  idm_top    place, chains  +50.1     0         n/m    227       n/m  1,819 um2   r05_scan_stitching
+F2    1edbb81  idm_slice  routed         0         0         0      0         0    10,030 um2  r06_routing_and_freeze
+F2    1edbb81  idm_top    routed         -305.5    -195.1    0      n/m       5    2,667 um2   r06_routing_and_freeze
+F5    b859c5b  idm_slice  routed         0         0         0      0         0    10,802 um2  r06_routing_and_freeze
+F5    b859c5b  idm_top    routed         -445.5    -264.4    -3.2   n/m       4    2,981 um2   r06_routing_and_freeze
+R07B  6a61462  idm_slice  routed         +14.6     0         +13.8  0         0    n/m         r07_flow_timing
+F6m   1b9610d  idm_top    routed         0         0         0      n/m       0    n/m         r08_top_routing
+T1    5d6cd6a  idm_top    routed         -274.2    -225.7    -8.5   n/m       0    3,962 um2   r10_top_closure
+T2    98e378f  idm_top    routed         -182.4    -51.9     0      n/m       0    n/m         r10_top_closure
+T3    395aa96  idm_slice  routed         0         0         0      0         0    9,500 um2   r10_top_closure
+T3    395aa96  idm_top    routed         0         0         0      n/m       2    3,839 um2   r10_top_closure
+T5    af1a611  idm_top    routed         0         0         0      n/m       0    n/m         r10_top_closure
+T6    d4e255b  idm_slice  routed         0         0         0      0         0    9,478 um2   r10_top_closure
+T6    d4e255b  idm_top    routed         0         0         0      n/m       0    3,621 um2   r10_top_closure
+T7    5dbe7ca  idm_top    routed         0         0         0      n/m       0    3,738 um2   r09_crosstalk
+====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow is the global-route estimate made at placement. The
 function sign-off runs (lock, design, bench, mutants) are listed in the
-README with their figures.
+README with their figures. From R07B on, the flow times as sign-off does
+(run record R07), so a routed WNS of 0 means met with the flow's 5 ps
+setup margin; before it, the flow read the top up to 300 ps worse than
+sign-off. T1 and T2 read the slice views of F5. Runs T4 (a trial of input budgets set from one corner) and
+T7's trials of routing obstructions were not kept.
