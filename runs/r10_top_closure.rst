@@ -96,6 +96,30 @@ at 49,820 ps) because it took each pin's worst arrival path, which may
 carry an exception's tag. It now reads the pins' arrival properties
 (commit 99218f7).
 
+Run T6 took the corrected flow and abstract through both levels. Its
+slice passed the whole sign-off (setup +21.8 ps, hold +13.6 ps, power
+93.3 mW), every item of the top's whole sign-off that had finished had
+passed when the run was stopped for T7 (the DRC and mutant items had
+not), and the project's checks read the figures below.
+
+====================================  ==========  ==========
+Check on T6                           SS          FF
+====================================  ==========  ==========
+flat setup, func                      +7.9 ps     +163.2 ps
+flat boundary setup, func             +23.3 ps    +326.7 ps
+flat hold, func                       +36.2 ps    +1.1 ps
+flat boundary hold, func              +172.1 ps   +83.1 ps
+====================================  ==========  ==========
+
+The boundary clock check read a spread of the mean register arrivals
+across the boundary of 20.8 ps at SS, 15.4 ps at TT and 12.2 ps at
+FF (the project's limit is 30 ps), and the shift IR check 0.12% (slice)
+and 0.76% (top) of VDD.
+
+The crosstalk check of T6 found one top wire on M7 over a slice, so T7
+keeps the top's signals off the slices (run record R09). T7 is the
+layout that the release run rebuilds byte for byte.
+
 Not run or not met
 ==================
 
