@@ -529,6 +529,10 @@ module idm_tb;
       if (sym_ready !== 1'b0 || pri_ready !== 1'b0 || llr_valid !== 1'b0)
         fail($sformatf("sym_ready %b pri_ready %b llr_valid %b during the core reset",
                        sym_ready, pri_ready, llr_valid));
+      // the beat fields are cleared by the core reset (spec 10)
+      if (llr_sof !== 1'b0 || llr_tag !== 2'd0 || llr_pass !== 2'd0)
+        fail($sformatf("llr_sof %b llr_tag %b llr_pass %b during the core reset",
+                       llr_sof, llr_tag, llr_pass));
     end
     // The core may take the transfer that its reset left unanswered, so the
     // readies may rise once the release has passed the synchronizer, the

@@ -48,6 +48,33 @@ MUTANTS = {
         [("idm_stage.sv",
           "beat_valid[2*m+1] = pair_on[m] & (out_frame | ~out_first | out_tail);",
           "beat_valid[2*m+1] = pair_on[m] & (out_frame | 1'b1 | out_tail);")]),
+    "top8": (
+        "rtl/idm_llr_merge.sv:91: u_llr_merge.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_llr_merge.entry_tag",
+        [("idm_llr_merge.sv",
+          """    if (!rst_n) begin
+      entry_sof <= 2'b00;
+      entry_tag[0] <= 2'd0;
+      entry_tag[1] <= 2'd0;
+      entry_pass[0] <= 2'd0;
+      entry_pass[1] <= 2'd0;
+    end else if (load) begin
+      entry_sof[write_entry] <= lane_sof[0];
+      entry_tag[write_entry] <= lane_tag[1:0];
+      entry_pass[write_entry] <= lane_pass[1:0];
+    end""",
+          """    if (!rst_n) begin
+      entry_sof <= 2'b00;
+      entry_tag[0] <= 2'd0;
+      entry_tag[1] <= 2'd0;
+      entry_pass[0] <= 2'd0;
+      entry_pass[1] <= 2'd0;
+    end else if (load) begin
+      entry_sof[write_entry] <= lane_sof[0];
+      entry_pass[write_entry] <= lane_pass[1:0];
+    end
+    if (load) begin
+      entry_tag[write_entry] <= lane_tag[1:0];
+    end""")]),
     "top22": (
         "rtl/idm_sync.sv:15: u_reset_ctrl.u_apb_active_sync.stage1 stuck at 1",
         [("idm_reset_ctrl.sv",
