@@ -15,17 +15,17 @@ idm_slice,timed_endpoints,39304
 idm_slice,wire_length_um,438063
 idm_top,bench_line_symbols_per_kcycle,5333
 idm_top,bench_loaded_turnaround_cycles,295
-idm_top,bench_turnaround_cycles,32
-idm_top,cell_area_um2,2694.46
+idm_top,bench_turnaround_cycles,33
+idm_top,cell_area_um2,3452.03
 idm_top,core_area_um2,180856
 idm_top,die_area_um2,182830
 idm_top,excepted_endpoints,108
 idm_top,exceptions,14
-idm_top,hold_slack_ns,0.009796
+idm_top,hold_slack_ns,0.01175
 idm_top,max_delays_ns,0.714
 idm_top,period_ns,0.714
-idm_top,power_mw,47.4152
-idm_top,setup_slack_ns,-0.146835
-idm_top,synth_cells,5989
-idm_top,timed_endpoints,14554
-idm_top,wire_length_um,546246
+idm_top,power_mw,424.488
+idm_top,setup_slack_ns,0.004573
+idm_top,synth_cells,9070
+idm_top,timed_endpoints,19290
+idm_top,wire_length_um,564644
