@@ -53,9 +53,57 @@ if {$view eq "flat"} {
 # Constraints
 # ------------------------------------------------------------------
 
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off reads them with the slices as timing models. In
+# the flat view the SDC's helper would take the slices' 36,672 registers
+# into that mean as well, and move every budget of the block's ports
+# (an LLR output read 14 ps worse than in the model view, run REL). Once
+# the helper is sourced, its register latencies leave the slices' out.
+proc flat_top_latencies {args} {
+  set found [uplevel 1 [list ::clock_arrival::all_latencies {*}$args]]
+  set kept {}
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach slice $::slices {
+        if {[string first "$slice/" $name] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict set kept $clock $pin $corners
+      }
+    }
+  }
+  return $kept
+}
+
+if {$view eq "flat"} {
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl" && [info procs ::clock_arrival::latencies] ne {}} {
+      catch {rename ::clock_arrival::all_latencies {}}
+      rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+      interp alias {} ::clock_arrival::latencies {} ::flat_top_latencies
+    }
+    return $result
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc [::check::input sdc $::env(CHECK_SDC)]
 set_propagated_clock [all_clocks]
+
+if {$view eq "flat"} {
+  if {[info commands ::clock_arrival::all_latencies] eq {}} {
+    error "the SDC's clock arrival helper was not found, so the port budgets count from the slices' registers too"
+  }
+  rename ::source {}
+  rename ::flat_source ::source
+}
 
 # ------------------------------------------------------------------
 # Annotation
