@@ -314,7 +314,7 @@ func and 0.8 ps in shift (run record R09, section 2). The reserved tracks
 therefore cannot carry the top's buses until the slice is closed against
 them. In F5 the west slices' lanes run through the channels.
 
-RELEASE FIGURE: crosstalk
+In release run REL the top routes no signal over any slice, so ``make check-crosstalk`` passes; with every reserved track occupied the slice would miss setup by 50.3 ps at SS (run T6), which is why the top keeps off the slices.
 
 Chip wires over the block are outside this analysis. The top's abstract
 closes M1 to M7 over the whole outline, and M8 and M9 hold the block's
@@ -491,7 +491,7 @@ On run F5 the top's parts of the three checks did not run. Extraction
 refused the top's layout while its four router markers stood, so the
 top had no SPEF, and each check failed, as it must.
 
-RELEASE FIGURES: layout checks
+On release run REL, flat timing met at func SS after the correction of commit 0b35f3d (setup +7.6 ps, boundary +11.6 ps), and the boundary clock, shift IR and crosstalk checks passed (runs/make_signoff_summary.txt).
 
 10 Open items
 =============
@@ -517,7 +517,7 @@ mutant survivors    top14 (staging first-beat flag), top103     a test or a     
                     its reset)
 ==================  ==========================================  ===============  ============================
 
-RELEASE FIGURES: open items
+On release run REL the open items are the chain spread (13.8%) and the slice utilization (60.4%), both in signoff/pending, and the mutant survivors 8, 14, 103 and 106 (top) and 6 (slice).
 
 The points below are not covered by any analysis of the block.
 
