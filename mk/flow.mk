@@ -107,6 +107,7 @@ $(BUILD)/$(1)/stamps/$(2).sha256: flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(
 
 $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
+	@rm -f $(optional_$(1)_$(2))
 	@echo "$(1) $(2)"
 	@start=$$$$(date +%s); \
 	 if $(call flow_env,$(1),$(5)) FLOW_THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/$(4).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
@@ -118,12 +119,19 @@ $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	 fi
 	@for file in $(3); do test -s $$$$file || { echo "$(1) $(2) wrote no $$$$file"; exit 1; }; done
 	@touch $(3)
+	@for file in $(optional_$(1)_$(2)); do if test -f $$$$file; then touch $$$$file; fi; done
 endef
 
 # The slice's views need its SPEF, so a slice that cannot be extracted
 # stops the flow. The top is written and judged even then.
 route_spef_$(SLICE) := $(BUILD)/$(SLICE)/final.spef
 route_spef_$(TOP)   :=
+
+# A stage's optional outputs are removed before it runs, so that none is
+# left from an earlier run, and given the date of its declared outputs
+# when it writes them, so that no view counts as older than the database
+# that the same run wrote. The top's SPEF is one.
+optional_$(TOP)_route := $(BUILD)/$(TOP)/final.spef
 
 $(foreach level,$(SLICE) $(TOP),\
   $(eval $(call stage,$(level),floorplan,$(BUILD)/$(level)/floorplan.odb,floorplan,$(FLOW_CORNER)))\
