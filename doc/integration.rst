@@ -84,7 +84,63 @@ extraction refuses has no SPEF, and the hand-off then fails on that file.
 The chain order (section 7) and the behavioural models of the macros
 (sim/) are not in the folder.
 
-2.2 Estimates
+In release 1.0 the folder was built by run REL3 (a clean checkout of
+commit 62a5234) and holds 70 files, whose manifest is committed as
+runs/handoff_manifest.txt. The views of the block are listed below with
+their sizes; the restricted libraries take the other 52 files.
+
+=======================  =============  ===========================================
+File                     Size (bytes)   Note
+=======================  =============  ===========================================
+``idm_top.gds``          213,138,628    slices and cells merged in
+``idm_top.lef``          11,249,789
+``idm_top_SS.lib``       4,405,686
+``idm_top_TT.lib``       4,390,160
+``idm_top_FF.lib``       4,407,218
+``idm_top.v``            2,820,416
+``idm_top.spef``         71,465,515     every corner
+``idm_top_func.sdc``     740,095
+``idm_top_shift.sdc``    734,196
+``idm_slice.gds``        111,773,104
+``idm_slice.lef``        2,448,502
+``idm_slice_SS.lib``     1,323,111
+``idm_slice_TT.lib``     1,337,487
+``idm_slice_FF.lib``     1,326,815
+``idm_slice.v``          7,910,136
+``idm_slice.spef``       72,585,558     every corner
+``cell_list.py``         20,808
+``model_compare.txt``    7,115
+=======================  =============  ===========================================
+
+2.2 Models against the layout
+-----------------------------
+
+``model_compare.txt`` of run REL3 (committed as runs/model_compare.txt)
+compares each model with its own level, routed netlist and SPEF, at its
+ports. The largest difference at each corner is listed below, model
+minus level, in ps. A positive input figure or a negative early
+clock-to-output figure means that the model is the more pessimistic.
+
+=====  ======  ===========================================  ===========================================
+Level  Corner  Largest difference                           Where
+=====  ======  ===========================================  ===========================================
+slice  SS      -1.05 (clock to output, early)               llr_data[118]
+slice  TT      -0.88 (clock to output, early)               llr_data[118]
+slice  FF      -0.61 (clock to output, late and early)      llr_seq[2], llr_data[112]
+top    SS      +10.49 (input setup)                         apb_pwdata[5], pclk
+top    TT      +5.66 (input setup)                          apb_pwdata[5], pclk
+top    FF      +3.40 (clock to output, early)               llr_data[327]
+=====  ======  ===========================================  ===========================================
+
+The largest difference of all is 10.49 ps, on the top's SS model, which
+asks more setup of apb_pwdata[5] than the routed top does. The top's
+worst early clock-to-output difference, -8.03 ps at SS on
+llr_data[459], also errs toward the pessimistic side. Every figure of
+the table is an estimate: the slices' models and both levels' paths to
+and from the stores rest on the SRAM macros' typical-only views
+(section 2.3).
+
+2.3 Estimates
 -------------
 
 Every figure that rests on the SRAM macros' views is an estimate. Their
@@ -94,7 +150,7 @@ instance (5 mW per fakeram_256x128, 3 mW per fakeram7_64x256, 8 mW per
 fakeram7_256x256). This holds for the timing of every path to or from a
 store or a staging macro, and for the power and IR drop of both levels.
 
-2.3 Sign-off
+2.4 Sign-off
 ------------
 
 ``make signoff`` builds the layout and judges both levels in the order
@@ -126,7 +182,10 @@ equiv                       routed netlists proved equal to the RTL
 Each step's exit status and log go to ``build/signoff/steps/``.
 ``build/signoff/summary.txt`` gives each step as PASS, PENDING (a miss
 that signoff/pending lists), FAIL or NOT RUN, and closes with a pass only
-when every step passed.
+when every step passed. In release run REL2 every step passed but
+check-floorplan and check-scan-chains, which are PENDING for the two
+open items of section 10, so the summary closes with a fail
+(runs/make_signoff_summary.txt).
 
 3 Clocks, resets and modes
 ==========================
@@ -163,8 +222,8 @@ the slice's control edge. The top's tree is built against the slice's
 insertion (specification, section 12). It reaches the slices' clock pins
 earlier than the top's own registers by the insertion that the slice's
 timing model gives, so that the registers on both sides of each slice
-boundary are clocked together. The slice's mean insertion in run F5 is
-277.0 ps at SS (section 9.5). The boundary clock check of section 9.2
+boundary are clocked together. The slice's mean insertion in release run REL2 is
+247.1 ps at SS (section 9.5). The boundary clock check of section 9.2
 measures the result.
 
 3.3 Resets
@@ -191,8 +250,9 @@ core reset is released, the core requests the configuration, and
 sym_ready and pri_ready stay low until it has arrived. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
-the defaults that follow it. In the four-state reset simulation of run
-F5 (runs/checks_layout.txt), with presetn released 38.4 ns after rst_n,
+the defaults that follow it. In the four-state reset simulation of
+release run REL2 (runs/make_signoff_summary.txt, step gatesim-reset), with
+presetn released 38.4 ns after rst_n,
 sym_ready rose 93 clk cycles after the core's release, and no control
 output was unknown after reset. llr_data and scan_out may be unknown
 after reset, because the memories and the data registers are not
@@ -272,16 +332,23 @@ share. The figures are listed below.
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
 =====  =====  ==========================  ============  =======  ==============================
-top    func   typical corner, M9 pins     1.13%         2.5%     sign-off of run F5
-              fed along their length      (7.9 mV of
+top    func   typical corner, M9 pins     1.36%         2.5%     sign-off of release run REL2
+              fed along their length      (9.5 mV of
                                           0.7 V)
 top    func   mesh at twice the present   3.4%          2.5%     sign-off of an earlier layout
               pitch                                              (run record R06)
-slice  func   M6 pins fed                 pass          0.5%     sign-off of run F5
+slice  func   typical corner, M6 pins     0.48%         0.5%     sign-off of release run REL2
+              fed along their length      (3.4 mV)
 slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
-                                          0.13% VSS              run F5
-top    shift  25% toggle, SS              not measured  2.5%     run F5, the top had no SPEF
+                                          0.13% VSS              release run REL2
+top    shift  25% toggle, SS, slices as   0.76% VDD,    2.5%     ``make check-ir-shift``,
+              macros of 43.3 mW each      0.77% VSS              release run REL2
 =====  =====  ==========================  ============  =======  ==============================
+
+The slice's functional drop of 0.48% leaves 0.02 points of its 0.5%
+share, so a slice at a higher activity than the sign-off's workload may
+exceed it; the top's 1.36% leaves 1.14 points for the step from ideal
+pins to the bump pattern.
 
 6 Routing over the slices
 =========================
@@ -305,16 +372,18 @@ reserved M6 tracks and any wire on M7 or above, on a slice shape on a
 reserved track, on a failed session and on a missing section (run
 record R09, section 6).
 
-On the layouts of run F5 the top has no wire over a slice. The top's
-shapes that touch a slice are pin landings and vias at its edge, none
-deeper than 0.064 um. With every reserved track occupied, the F5 slice
-misses setup at SS by 81.4 ps on 17 endpoints, all at input ports
-(scan_in, llr_next, pri_valid and pri_tag), and hold at FF by 3.4 ps in
-func and 0.8 ps in shift (run record R09, section 2). The reserved tracks
-therefore cannot carry the top's buses until the slice is closed against
-them. In F5 the west slices' lanes run through the channels.
-
-In release run REL the top routes no signal over any slice, so ``make check-crosstalk`` passes; with every reserved track occupied the slice would miss setup by 50.3 ps at SS (run T6), which is why the top keeps off the slices.
+In release run REL2 the top routes no signal over any slice: its global
+routing has no capacity on M6 and M7 over the slices, the top's wires
+and vias that touch a slice are pin landings at its edge, and ``make
+check-crosstalk`` passes (no shape off the reserved tracks, none above
+M6). The same check shows why the tracks stay empty. With a wire on
+every one of the 840 free reserved tracks of REL2's slice, the slice
+would miss setup at SS in mode func by 50.3 ps on 152 endpoints (worst
+at scan_in[1] and in the correlation's products) and hold by up to 20.5
+ps; the top's layout makes that case not arise, so the check does not
+judge it. In run F5 the same case missed setup by 81.4 ps (run record
+R09). The reserved tracks can carry the top's buses only after the
+slice is closed against them.
 
 Chip wires over the block are outside this analysis. The top's abstract
 closes M1 to M7 over the whole outline, and M8 and M9 hold the block's
@@ -326,8 +395,8 @@ mesh, so no chip signal should be routed over the block.
 Scan is full, with clock gating, and the chip's decompressor sees 104
 chains. scan_en, scan_in and scan_out are never registered inside the
 block. scan_en is a buffer tree, timed in mode shift and held at 0 in
-mode func. The chains are listed below (signoff/pending, stitch of run
-T3).
+mode func. The chains are listed below (signoff/pending, stitch of
+release run REL2).
 
 =======  ======  ==========  ==================================  ====================
 Level    Chains  Length      Ports                               Clocks
@@ -357,8 +426,8 @@ hand-off folder does not hold.
 The chains shift at 100 MHz on both clocks, with the scan ports' budget
 of 4 ns (section 4). The IR drop in shift assumes that every input and
 register output toggles at 25% of the shift clocks (section 9.3). In
-run F5 the gate-level shift simulation passed through all 104 chains
-(runs/checks_layout.txt). The chains are inserted in the layout, so the
+release run REL2 the gate-level shift simulation passed through all 104
+chains (runs/make_signoff_summary.txt, step gatesim-scan). The chains are inserted in the layout, so the
 equivalence proofs of the routed netlists hold scan_en at 0 and leave
 the chains out. The shift simulation alone covers them.
 
@@ -453,7 +522,7 @@ are left out, since each hangs on a leaf of the register tree.
 
 Every input and register output toggles at 25% of the shift clocks
 (100 MHz, from the shift SDC), and the power is taken at SS. Each store
-is given the fixed power of section 2.2 in place of its view's. At the
+is given the fixed power of section 2.3 in place of its view's. At the
 top each slice is a macro whose power is the slice's own shift power
 from the slice's part of the check. Each grid is fed at its block pins on
 their one layer (M6 in the slice, M9 at the top), as sign-off feeds it.
@@ -474,56 +543,71 @@ shift power from the slice's report.
 9.5 Results
 -----------
 
-The slice's figures of run F5 (runs/checks_layout.txt) are listed below.
+The figures of release run REL2 (runs/checks_layout.txt) are listed
+below. Every part of the three checks passed.
 
-=========================================  ========  ========  ========
-Figure, slice of run F5                    SS        TT        FF
-=========================================  ========  ========  ========
-insertion from clk pin, minimum (ps)       266.62    197.25    156.91
-insertion from clk pin, mean (ps)          277.04    206.93    166.73
-insertion from clk pin, maximum (ps)       290.91    219.69    179.40
-shift power (mW, 38.00 in the stores)      44.24
-shift drop, VDD (% of 0.63 V)              0.12
-shift drop, VSS (% of 0.63 V)              0.13
-=========================================  ========  ========  ========
+============================================  =========  =========  =========
+Figure, release run REL2                      SS         TT         FF
+============================================  =========  =========  =========
+slice insertion from clk pin, min (ps)        226.94     170.18     137.25
+slice insertion from clk pin, mean (ps)       247.08     185.61     150.57
+slice insertion from clk pin, max (ps)        264.83     201.62     166.28
+top tree at the slices' clk pins, min (ps)    226.55     169.66     136.96
+top tree at the slices' clk pins, max (ps)    233.82     175.45     141.90
+top boundary registers, mean (ps)             488.97     366.11     295.58
+boundary clock, spread of means (ps)          16.94      11.77      8.81
+flat setup, func, overall (ps)                +7.60      n/m        +157.14
+flat setup, func, through slice pins (ps)     +11.60     n/m        +317.03
+flat hold, func, overall (ps)                 +36.24     n/m        +13.89
+flat hold, func, through slice pins (ps)      +170.33    n/m        +80.34
+flat setup, shift, overall (ps)               +195.19    n/m        +469.36
+flat hold, shift, overall (ps)                +38.72     n/m        +13.89
+slice shift power (mW, 38.00 in stores)       43.29
+top shift power (mW, slices as macros)        191.00
+shift drop, slice, VDD (% of 0.63 V)          0.12
+shift drop, slice, VSS (% of 0.63 V)          0.13
+shift drop, top, VDD (% of 0.63 V)            0.76
+shift drop, top, VSS (% of 0.63 V)            0.77
+============================================  =========  =========  =========
 
-On run F5 the top's parts of the three checks did not run. Extraction
-refused the top's layout while its four router markers stood, so the
-top had no SPEF, and each check failed, as it must.
-
-On release run REL, flat timing met at func SS after the correction of commit 0b35f3d (setup +7.6 ps, boundary +11.6 ps), and the boundary clock, shift IR and crosstalk checks passed (runs/make_signoff_summary.txt).
+n/m: not measured; the flat check times setup and hold at SS and FF
+only, and the boundary clock check also at TT. The same sessions with
+the slice timing models in place of the slices' netlists read the
+overall func setup at SS 0.36 ps lower (+7.24 ps) and the hold at FF
+0.45 ps higher (+14.34 ps), so the models agree with the flat
+analysis to within half a picosecond on the worst paths.
 
 10 Open items
 =============
 
-The items below are open. The first two are listed in signoff/pending
-with their figures. The mutant survivors are those of the notes
-of the idm_top testbench (section 5.2), which no bench run shows and no proof covers. The
-equivalence checker found each of them to reach its module's ports or a
-store's pins, so the reasoning that no port of the block can show them
-stands unproved.
+The items below are open in release 1.0. The first two are listed in
+signoff/pending with their figures, and ``make signoff`` reports them as
+PENDING. The mutant survivors are those of the notes of the idm_top
+testbench (tb/README.rst, section 5), which no bench run shows and no
+proof covers. The equivalence checker found each of them to reach its
+module's ports or a store's pins, so the reasoning that no port of the
+block can show them stands unproved.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
-chain spread        13.8% (slice chains of 382 flops, top       within 5%        stitch of run T3
+chain spread        13.8% (slice chains of 382 flops, top       within 5%        release run REL2
                     chains of 442 to 443)
-slice utilization   60.5% routed                                62% +- 1 point   R07-B (run record R07,
-                                                                                 section 4)
-mutant survivors    top14 (staging first-beat flag), top103     a test or a      sign-off of the top at
-                    (backward burst read at step 1), top105     proof each       ea58ab0, sign-off of the
-                    (forward write not waiting for the burst),                   slice of run F5
+slice utilization   60.4% routed                                62% +- 1 point   release run REL2
+mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a      sign-off of both levels in
+                    first cycle of a core reset), top14         proof each       release run REL2
+                    (staging first-beat flag), top103
+                    (backward burst read at step 1), top106
+                    (forward write not waiting for the burst),
                     slice6 (correlation block-end flag without
                     its reset)
 ==================  ==========================================  ===============  ============================
-
-On release run REL the open items are the chain spread (13.8%) and the slice utilization (60.4%), both in signoff/pending, and the mutant survivors 8, 14, 103 and 106 (top) and 6 (slice).
 
 The points below are not covered by any analysis of the block.
 
 - The IR drop with the chip's bump pattern (section 5).
 - Chip wires over the block (section 6).
 - The SRAM macros' layout, and their timing and power at any corner but
-  typical (section 2.2).
+  typical (section 2.3).
 - The scan chains in the equivalence proofs, which run with scan_en at
   0 (section 7).

@@ -42,6 +42,8 @@ T5    af1a611  idm_top    routed         0         0         0      n/m       0 
 T6    d4e255b  idm_slice  routed         0         0         0      0         0    9,478 um2   r10_top_closure
 T6    d4e255b  idm_top    routed         0         0         0      n/m       0    3,621 um2   r10_top_closure
 T7    5dbe7ca  idm_top    routed         0         0         0      n/m       0    3,738 um2   r09_crosstalk
+REL2  c06cfb9  idm_slice  sign-off       +21.8     0         +13.6  0         0    9,339 um2   r11_release
+REL2  c06cfb9  idm_top    sign-off       +4.6      0         +11.8  n/m       0    3,452 um2   r11_release
 ====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow is the global-route estimate made at placement. The
@@ -51,3 +53,9 @@ README with their figures. From R07B on, the flow times as sign-off does
 setup margin; before it, the flow read the top up to 300 ps worse than
 sign-off. T1 and T2 read the slice views of F5. Runs T4 (a trial of input budgets set from one corner) and
 T7's trials of routing obstructions were not kept.
+
+The REL2 rows are the sign-off command's figures (setup at SS, hold at
+the worst corner, cell area without physical-only cells) on the layout
+that make rebuilt from a clean checkout for release 1.0; REL before it
+and REL3 after it rebuilt the same layout byte for byte (run record
+R11). T7 is the layout that the release runs rebuild.

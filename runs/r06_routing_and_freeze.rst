@@ -107,7 +107,8 @@ Sign-off reads the F5 top closer: setup -146.8 ps at SS on 232 ends,
 all on paths from the ports sym_valid, llr_ready and pri_data into the
 top's first registers and clock gates, and hold met at every corner. On
 an earlier layout (F4) the flat timing check read the boundary paths
-within 93 ps (runs/checks_layout.txt).
+within 93 ps (runs/checks_layout.txt as committed then; the file now
+holds the release run's checks, and git keeps the earlier text).
 
 Each needs an RTL change after the freeze, with this record as its reason:
 a pipeline stage on the prior lanes at the east column (the turnaround
@@ -121,4 +122,5 @@ Not run or not met
 - The top's setup and its 5 router markers are open (signoff/pending).
 - Chain lengths across the levels stay 23% apart (382 against 294).
 - The flat timing and boundary clock checks (mk/checks.mk) were run on
-  F2; their results are in runs/checks_layout.txt.
+  F2; their results were in runs/checks_layout.txt, which now holds the
+  release run's checks (git keeps the earlier text).

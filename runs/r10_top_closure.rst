@@ -13,9 +13,9 @@ into the top's first registers and clock gates (runs/signoff_top.txt).
 The flow's own timing read the same layout 445.5 ps short, on the prior
 lanes of the west slices, the LLR link's load and the prior stream
 controls (R06). Both called for changes to the top's RTL after the
-freeze. The specification was changed first (commit 3607940), read
-against the requirements by a reviewer who had no part in it (findings 14
-to 20 of the review log), and the RTL followed (commits 5d6cd6a and
+freeze. The specification was changed first (commit 3607940), checked against the requirements in a
+separate review of the changed text alone (findings 14 to 20 of the
+review log), and the RTL followed (commits 5d6cd6a and
 395aa96). The slices' RTL is unchanged.
 
 Changes
