@@ -104,7 +104,9 @@ after the layout could be extracted.
        per rail every 40 um and modelled as points spread over each 16 um
        pad (integration notes).
      - IR drop on the first placed slice, then sign-off ir at both
-       levels (next layout pass).
+       levels (next layout pass). Run R12 fed the top's sign-off ir item
+       at the bumps: 2.74% at 40 um per rail fails the 2.5% share, 2.27%
+       at 30 um meets it; open.
    * - 9
      - 11,390 um2 of macros and 11,000 um2 of cells fill 190 x 190 um at
        exactly 62% before scan, hold buffers, taps and the tree.

@@ -320,14 +320,18 @@ own share. The top's grid is the M8 and M9 mesh (1.6 um straps at a
 
 The top's share assumes that the chip feeds the M9 straps from bumps,
 one per rail every 40 um in both directions, each spread over its 16 um
-pad (review log, finding 8). No analysis of the block has modelled that
-pattern. The top's sign-off configuration gives no feed points (no
-sources in its power settings), so sign-off feeds each supply along the
-whole length of its M9 pin shapes, which is an ideal supply. The top's
-figure below is therefore a lower bound for the bump pattern. A bump
-pattern must be analysed with the block's grid before it is accepted,
-and one with a wider spacing than 40 um must not be assumed to meet the
-share. The figures are listed below.
+pad (review log, finding 8). The top's sign-off configuration gives no
+feed points, so sign-off feeds each supply along the whole length of its
+M9 pin shapes, which is an ideal supply, and the release runs read
+1.36% that way. Run record R12 gave the same sign-off item the bump
+patterns as feed points on the M9 straps (scripts/bump_sources.py). With
+bumps every 40 um per rail it reads 2.74% on VDD (19.2 mV, at the middle
+of u_slice2), which fails the top's share; with bumps every 30 um it
+reads 2.27% on VDD and 1.70% on VSS, which meets it. The block therefore
+needs bumps every 30 um per rail or closer, each landing on an M9 strap
+of its rail (the straps of a rail are 20.16 um apart), until its mesh
+is reinforced. This is open for release 1.0. The figures are listed
+below.
 
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
@@ -335,6 +339,10 @@ Level  Mode   Condition                   Drop          Limit    Run
 top    func   typical corner, M9 pins     1.36%         2.5%     sign-off of release run REL2
               fed along their length      (9.5 mV of
                                           0.7 V)
+top    func   bumps every 40 um per rail  2.74% VDD,    2.5%     sign-off ir item, run record
+              on 16 um pads               2.25% VSS                R12, layout of REL2 (open)
+top    func   bumps every 30 um per rail  2.27% VDD,    2.5%     sign-off ir item, run record
+              on 16 um pads               1.70% VSS                R12, layout of REL2
 top    func   mesh at twice the present   3.4%          2.5%     sign-off of an earlier layout
               pitch                                              (run record R06)
 slice  func   typical corner, M6 pins     0.48%         0.5%     sign-off of release run REL2
@@ -347,8 +355,7 @@ top    shift  25% toggle, SS, slices as   0.76% VDD,    2.5%     ``make check-ir
 
 The slice's functional drop of 0.48% leaves 0.02 points of its 0.5%
 share, so a slice at a higher activity than the sign-off's workload may
-exceed it; the top's 1.36% leaves 1.14 points for the step from ideal
-pins to the bump pattern.
+exceed it. Shift mode was analysed with the pin feed only.
 
 6 Routing over the slices
 =========================
@@ -603,9 +610,14 @@ mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a     
                     its reset)
 ==================  ==========================================  ===============  ============================
 
+The top's static IR drop with bumps every 40 um per rail is 2.74% on
+VDD against its share of 2.5% (section 5, run record R12); it is open,
+and integration must provide bumps every 30 um per rail (2.27%) or
+closer.
+
 The points below are not covered by any analysis of the block.
 
-- The IR drop with the chip's bump pattern (section 5).
+- The IR drop in scan shift with bump feeds (section 5).
 - Chip wires over the block (section 6).
 - The SRAM macros' layout, and their timing and power at any corner but
   typical (section 2.3).

@@ -147,3 +147,17 @@ check-ir-shift: $(PARTS)/ir_$(SLICE).txt $(PARTS)/ir_$(TOP).txt
 	@$(CHECK_TCLSH) $(CHECK_COMMON) $(CHECK_DIR)/ir_shift.rpt "ir_drop $(SLICE) shift" "ir_drop $(TOP) shift"
 
 checks: check-flat-timing check-boundary-clock check-ir-shift
+
+# ------------------------------------------------------------------
+# Bump feed points of the top (run record R12)
+# ------------------------------------------------------------------
+
+# Feed points of a bump pattern on the top's M9 straps, as [power]
+# sources entries for a copy of the top's sign-off configuration.
+BUMP_PITCH ?= 40
+.PHONY: bump-sources
+bump-sources: $(BUILD)/$(TOP)/bump_sources_$(BUMP_PITCH).toml
+
+$(BUILD)/$(TOP)/bump_sources_%.toml: scripts/bump_sources.py $(BUILD)/$(TOP)/final.def
+	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/final.def --pitch $* > $@.new
+	mv $@.new $@

@@ -58,4 +58,6 @@ The REL2 rows are the sign-off command's figures (setup at SS, hold at
 the worst corner, cell area without physical-only cells) on the layout
 that make rebuilt from a clean checkout for release 1.0; REL before it
 and REL3 after it rebuilt the same layout byte for byte (run record
-R11). T7 is the layout that the release runs rebuild.
+R11). T7 is the layout that the release runs rebuild. Run record R12
+measures the top's IR drop on REL2's layout with bump feeds, which is
+no layout run and has no row.
