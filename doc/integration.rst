@@ -329,8 +329,10 @@ bumps every 40 um per rail it reads 2.74% on VDD (19.2 mV, at the middle
 of u_slice2), which fails the top's share; with bumps every 30 um it
 reads 2.27% on VDD and 1.70% on VSS, which meets it. The block therefore
 needs bumps every 30 um per rail or closer, each landing on an M9 strap
-of its rail (the straps of a rail are 20.16 um apart), until its mesh
-is reinforced. This is open for release 1.0. The figures are listed
+of its rail (the straps of a rail are 20.16 um apart). This is open for
+release 1.0. A trial that placed the top's M8 and M9 straps at a 6.72 um
+pitch in place of 10.08 routed clean and read 2.09% on VDD with 40 um
+bumps (run record R12); it has not been through a release. The figures are listed
 below.
 
 =====  =====  ==========================  ============  =======  ==============================
