@@ -66,7 +66,10 @@ values while llr_valid is high and llr_ready low.
 
 The slice's ports are registered next to their pins inside the slice, and
 the top registers the other end. Cycle counts below are between the two
-registers.
+registers. The budget of each crossing is half a period on each side,
+except the prior port (pri_valid, pri_sof, pri_tag, pri_slot and
+pri_data), whose inputs may arrive up to 536 ps after the clock, leaving
+the slice 178 ps (specification section 13).
 
 ===============  ===  =====  =======  =====================================================
 Port             Dir  Width  Edge     Description

@@ -326,8 +326,8 @@ planned chain is listed below.
 Step                                           Cycles
 =============================================  ======
 prior input register at the port pins          1
-prior lane register at the slice's pins        1
-top-to-slice register                          1
+prior lane register, inside the slice          1
+slice prior input register                     1
 soft symbol, in parallel with the store read   1
 complex multiply and block accumulation        3
 branch metrics of the last block               2
@@ -417,7 +417,9 @@ idm_slice_ctrl   command input and queue, pass engine, per-tag
 
 Every slice port except the scan ports is registered inside the slice next
 to its pin, and the top registers the other end, so each crossing of a
-level boundary has a whole cycle.
+level boundary has a whole cycle. The prior lane register (valid, start,
+tag, slot and 128 data bits) is the slice's first stage on the prior port
+and stands at its pins, ahead of idm_soft's input register.
 
 8.2 Pass engine
 ---------------
@@ -497,10 +499,11 @@ stream is dropped and sets PRI_SOF_ERR. pri_tag is read only on the beat
 with pri_sof.
 
 Each input of the prior port lands in a register at its pin, and the
-stream checks act on the registered beat. Each slice has its own lane
-register and its own copy of the stream controls (valid, start, tag and
-slot), placed at that slice's pins, so the lanes of the west slices cross
-the channel from the east column in a cycle of their own.
+stream checks act on the registered beat. Their results (valid, start,
+tag and slot) and the beat's data leave the top unregistered. Each slice
+takes its lane and its own copy of the controls into its prior lane
+register, at its pins, so the lanes of the west slices cross the channel
+from the east column in that cycle.
 
 Each entry of the llr output buffer holds one beat of all four lanes,
 with llr_sof, llr_tag and llr_pass taken from lane 0. The top compares the
@@ -654,5 +657,15 @@ channel through a 5.6 um gap, and global routing failed there.
 
 The timing margins used at each level boundary are half a period on each
 side (357 ps), because every slice port is registered next to its pin and
-the top registers the other end. The chains need the top to hold a third
-of a slice's flops: the slice has 9,168 and the top 2,355, against 3,056.
+the top registers the other end. The prior port is split 75% to the top
+(536 ps) and 25% to the slice (178 ps), because the top's side holds the
+stream checks and up to 300 um of wire from the east column to a west
+slice, and the slice's side only the path from its pins to the prior
+lane register.
+
+The chains need the top to hold a third of a slice's flops. With the
+prior lane registers inside the slices, the routed netlists of release
+1.0 give 9,302 flops a slice (24 chains of 387 or 388) and 3,003 at the
+top (8 chains of 375 or 376), a spread of 3.4% against the 5% limit.
+With them at the top, as in release 1.0, the counts were 9,168 and 3,539,
+a spread of 13.8%.
