@@ -15,6 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraint_dir/drive.sdc
 source $constraint_dir/load.sdc
+source $constraint_dir/rules.sdc
 source $constraint_dir/derates.sdc
 
 # ------------------------------------------------------------------

@@ -48,17 +48,3 @@ set_false_path -hold -from [get_cells *.sts_data*] -to [get_clocks pclk]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $first_stages
 # The reset is sampled asynchronously, so there is no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $first_stages
-
-# ------------------------------------------------------------------
-# Scan lockup latches
-# ------------------------------------------------------------------
-# Where a chain changes clock, a latch clocked by the clock of the flop
-# before it feeds the next flop's SI, so every path from a latch ends in
-# the other clock. The latches exist only in the layout.
-set lockup_latches [get_cells -quiet scan_lockup_*]
-if {[llength $lockup_latches] > 0} {
-  # The path carries data only in shift; bounded like the other crossings.
-  set_max_delay $crossing_delay -ignore_clock_latency -from $lockup_latches
-  # The latch holds the bit through the high phase of its clock, which covers any skew, so hold has no meaning.
-  set_false_path -hold -from $lockup_latches
-}

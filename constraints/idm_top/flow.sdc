@@ -16,6 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraint_dir/drive.sdc
 source $constraint_dir/load.sdc
+source $constraint_dir/rules.sdc
 source $constraint_dir/derates.sdc
 
 # ------------------------------------------------------------------
@@ -35,3 +36,4 @@ source $constraint_dir/io_scan.sdc
 # Crossings
 # ------------------------------------------------------------------
 source $constraint_dir/cdc.sdc
+source $constraint_dir/lockup.sdc
