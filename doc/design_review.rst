@@ -22,7 +22,11 @@ specification after RTL freeze (port inputs registered at their pins, a
 lane register and stream controls for each slice, a two-entry LLR output
 buffer), made before the RTL was changed. Runs T1 and later are named in
 the run table. Finding 21 is case 5 of the second reading, answered
-after the layout could be extracted.
+after the layout could be extracted. Findings 22 to 28 come from a
+reading of the specification change for release 1.1, which first moved
+each slice's prior lane register into the slice to balance the scan
+chains. They were answered in the specification before the RTL was
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +252,71 @@ after the layout could be extracted.
      - ``make check-crosstalk`` (run record R09): the occupied case is
        timed and reported, and any top wire over a slice fails it; seen
        to fail on T6, met on T7 and the release run.
+   * - 22
+     - With the lane register gone from the turn, a west slice's far
+       prior data pins lie about 395 um of channel from the input
+       register (in_data[374] to u_slice2/pri_data[118]). At the release
+       layout's wire speed that is about 610 ps, beyond the 536 ps
+       proposed for the top.
+     - high
+     - The split was derived from placement trial PT1 of the top without
+       lane registers: the latest input reached the slice pins 423 ps
+       after the clock, the latest data bit 377 ps (specification
+       section 13). The flat timing check judges the whole path.
+     - run PT1 (runs/r14_chain_balance.rst), the flat timing check and
+       sign-off of release 1.1.
+   * - 23
+     - A lane register moved into the slice would stand right ahead of
+       idm_soft's input register, with no logic between. It would serve
+       only the chain count, against the rule that no logic is added to
+       reach a length.
+     - high
+     - The top's lane registers are removed and none is added. idm_soft's
+       input register is the slice's first stage on the prior port, held
+       at the pins. The turnaround falls to 32 cycles and the predicted
+       spread to 1.8% (specification sections 6 and 13).
+     - chain report of release 1.1 (check-scan-chains) and bench run
+       ``turnaround``.
+   * - 24
+     - The specification, the interface notes, the slice's SDC comments
+       and its sign-off configuration still said that the top registers
+       the other end of every slice port, and nothing enforced the new
+       split: io_pri.sdc kept half a period.
+     - medium
+     - Statements reworded (specification sections 8.1, 9.2 and 13,
+       interface notes section 2). The slice's prior inputs are given
+       536 ps in its SDC, and sign-off holds them to it by a ``pri_*``
+       port entry.
+     - sign-off sdc and slack items of the slice.
+   * - 25
+     - The chain counts were written as measured although they were
+       predicted from release 1.0's netlists, and the top's margin to
+       the 5% limit was not stated.
+     - medium
+     - Worded as predicted, with the range of top flop counts that keeps
+       the spread within 5% (2,904 to 3,216).
+     - check-scan-chains on the stitched netlists of release 1.1.
+   * - 26
+     - The slice's reset comes two cycles after the top's, so a prior beat
+       taken just before a core reset can still be written into a prior
+       store.
+     - low
+     - Stated as harmless in specification section 10: a reset frees
+       every slot and stores are not cleared.
+     - bench run ``corerst``.
+   * - 27
+     - The top flow's settings for the lane registers (pin_registers,
+       turn_registers) would match nothing, and the slice flow had no
+       setting that holds its prior input register at the pins.
+     - low
+     - Top settings removed with the RTL change. The slice flow holds
+       idm_soft's input register at the height of its pins, beside the
+       east edge.
+     - layout runs of release 1.1.
+   * - 28
+     - Finding 14's cover ended at the lane register at the turn. Its path
+       now ends at a west slice's pins, inside the top's 536 ps.
+     - low
+     - Reopened and covered by the slice pin arrival in PT1 and by flat
+       timing through the slice pins.
+     - run PT1 and the flat timing check of release 1.1.

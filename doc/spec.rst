@@ -326,8 +326,7 @@ planned chain is listed below.
 Step                                           Cycles
 =============================================  ======
 prior input register at the port pins          1
-prior lane register, inside the slice          1
-slice prior input register                     1
+slice prior input register at its pins         1
 soft symbol, in parallel with the store read   1
 complex multiply and block accumulation        3
 branch metrics of the last block               2
@@ -336,7 +335,7 @@ block-0 decision                               2
 rotation (symbol read issued in advance)       2
 demapper                                       3
 slice output register and llr output buffer    2
-total                                          33
+total                                          32
 =============================================  ======
 
 Under load a pass waits for the engine, because passes run whole. The
@@ -417,9 +416,10 @@ idm_slice_ctrl   command input and queue, pass engine, per-tag
 
 Every slice port except the scan ports is registered inside the slice next
 to its pin, and the top registers the other end, so each crossing of a
-level boundary has a whole cycle. The prior lane register (valid, start,
-tag, slot and 128 data bits) is the slice's first stage on the prior port
-and stands at its pins, ahead of idm_soft's input register.
+level boundary has a whole cycle. The prior port is the exception: the top
+drives it from its prior input register through the stream checks, and
+idm_soft's input register takes it at the slice's pins, so the cycle is
+split as section 13 gives.
 
 8.2 Pass engine
 ---------------
@@ -500,10 +500,10 @@ with pri_sof.
 
 Each input of the prior port lands in a register at its pin, and the
 stream checks act on the registered beat. Their results (valid, start,
-tag and slot) and the beat's data leave the top unregistered. Each slice
-takes its lane and its own copy of the controls into its prior lane
-register, at its pins, so the lanes of the west slices cross the channel
-from the east column in that cycle.
+tag and slot) and the beat's data go from there to all four slices with
+no further register, and each slice's prior input register takes its
+lane at its pins. The lanes of the west slices cross the channel from
+the east column in that cycle.
 
 Each entry of the llr output buffer holds one beat of all four lanes,
 with llr_sof, llr_tag and llr_pass taken from lane 0. The top compares the
@@ -564,7 +564,10 @@ sym_ready, pri_ready and llr_valid are low while the core reset is active,
 and apb_pready is low while the APB reset is active. The rst_n length
 covers the two synchronizer stages, the two distribution registers and
 two cycles of margin; after it every pipeline has seen at least one
-active cycle. The presetn length covers the two synchronizer stages and
+active cycle. A prior beat taken in the cycle before the core reset can
+still reach a slice, whose reset comes two cycles later, and is written
+to its prior store. That write is harmless, because a reset frees every
+slot and stores are not cleared. The presetn length covers the two synchronizer stages and
 two cycles of margin. An access in the first cycle after either reset is
 served normally.
 
@@ -658,14 +661,19 @@ channel through a 5.6 um gap, and global routing failed there.
 The timing margins used at each level boundary are half a period on each
 side (357 ps), because every slice port is registered next to its pin and
 the top registers the other end. The prior port is split 75% to the top
-(536 ps) and 25% to the slice (178 ps), because the top's side holds the
-stream checks and up to 300 um of wire from the east column to a west
-slice, and the slice's side only the path from its pins to the prior
-lane register.
+(536 ps) and 25% to the slice (178 ps). The top's side holds the stream
+checks and up to 395 um of wire from the east column to a west slice's
+pins. In a placement trial of the top without lane registers (run PT1),
+the latest input arrived 423 ps after the clock (pri_valid of u_slice1
+and u_slice3) and the latest data bit 377 ps, which leaves about 110 ps
+for routing. The slice's side is the path from its pins to idm_soft's
+input register, which stands at the pins.
 
-The chains need the top to hold a third of a slice's flops. With the
-prior lane registers inside the slices, the routed netlists of release
-1.0 give 9,302 flops a slice (24 chains of 387 or 388) and 3,003 at the
-top (8 chains of 375 or 376), a spread of 3.4% against the 5% limit.
-With them at the top, as in release 1.0, the counts were 9,168 and 3,539,
-a spread of 13.8%.
+The chains need the top to hold a third of a slice's flops, and the
+spread is taken as (longest - shortest) / longest. Release 1.0 had 9,168
+flops a slice and 3,539 at the top, a spread of 13.8%, because the top
+also held a lane register for each slice (134 flops each). Without them
+the counts of that release predict 3,003 flops at the top (8 chains of
+375 or 376) against 24 chains of 382 a slice, a spread of 1.8%, and the
+turnaround is one cycle shorter. The top may hold between 2,904 and 3,216
+flops before the spread reaches 5%.
