@@ -123,7 +123,6 @@ module idm_pri_split (
       stream_done <= 1'b0;
       tag_error <= 1'b0;
       sof_error <= 1'b0;
-      lane_valid <= 4'b0000;
       pri_ready <= 1'b0;
     end else begin
       open <= open_next;
@@ -134,17 +133,17 @@ module idm_pri_split (
       stream_done <= beat_last;
       tag_error <= beat_tag_error;
       sof_error <= beat_sof_error;
-      lane_valid <= {4{beat_forward}};
       pri_ready <= cfg_valid;
     end
   end
 
-  // lane registers at the slice pins
-  always_ff @(posedge clk) begin
-    lane_sof <= {4{in_sof}};
-    lane_tag <= {4{tag_next}};
-    lane_slot <= {4{slot_next}};
-    lane_data <= in_data;
-  end
+  // Lanes to the slices
+  // Each slice registers its lane at its pins, so the checked beat leaves
+  // here unregistered and has the whole cycle to reach the west slices.
+  assign lane_valid = {4{beat_forward}};
+  assign lane_sof = {4{in_sof}};
+  assign lane_tag = {4{tag_next}};
+  assign lane_slot = {4{slot_next}};
+  assign lane_data = in_data;
 
 endmodule
