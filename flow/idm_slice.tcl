@@ -131,6 +131,14 @@ set scan_chains           24
 
 set place_density         0.70
 
+# idm_soft's input register takes the prior port, which leaves the slice a
+# quarter of the cycle, so each bit stands at the height of its pin, west
+# of the halo of the east store column.
+#   register bus              bits       columns (um)
+set port_registers {
+  u_soft.in_data              0 127    156.0 168.0
+}
+
 # ------------------------------------------------------------------
 # Views for the top
 # ------------------------------------------------------------------

@@ -176,16 +176,6 @@ set register_copies       any
 # 218 ps access leaves the read side less of the cycle than the slice side.
 #   register bus              bits       columns (um)
 set pin_registers {
-  u_pri_split.lane_data     128 255    447.0 459.0
-  u_pri_split.lane_data     384 511    447.0 459.0
-  u_pri_split.lane_valid      1   1    447.0 459.0
-  u_pri_split.lane_valid      3   3    447.0 459.0
-  u_pri_split.lane_sof        1   1    447.0 459.0
-  u_pri_split.lane_sof        3   3    447.0 459.0
-  u_pri_split.lane_tag        2   3    447.0 459.0
-  u_pri_split.lane_tag        6   7    447.0 459.0
-  u_pri_split.lane_slot       2   3    447.0 459.0
-  u_pri_split.lane_slot       6   7    447.0 459.0
   u_llr_merge.entry0_data     0 639    447.0 459.0
   u_llr_merge.entry1_data     0 639    447.0 459.0
   u_stage.pair0_data          0 255     37.0  59.5
@@ -196,27 +186,6 @@ set pin_registers {
 #   register bus              bits       columns (um)
 set port_registers {
   u_pri_split.in_data         0 511    447.0 459.0
-}
-
-# The prior lanes of the west slices leave the input register at the
-# east edge, run through the horizontal channel in a cycle of their own,
-# and are registered just after they turn into the vertical one, with a
-# copy of the stream controls for that slice. Each lane's registers stand
-# 35 um from the crossing, toward its slice, because at the crossing
-# itself they left the router short of tracks where the slices' corners
-# meet the channels.
-#   register bus              bits       columns (um)   height (um)
-set turn_registers {
-  u_pri_split.lane_data       0 127    249.0 257.0    233.0
-  u_pri_split.lane_valid      0   0    249.0 257.0    233.0
-  u_pri_split.lane_sof        0   0    249.0 257.0    233.0
-  u_pri_split.lane_tag        0   1    249.0 257.0    233.0
-  u_pri_split.lane_slot       0   1    249.0 257.0    233.0
-  u_pri_split.lane_data     256 383    249.0 257.0    163.0
-  u_pri_split.lane_valid      2   2    249.0 257.0    163.0
-  u_pri_split.lane_sof        2   2    249.0 257.0    163.0
-  u_pri_split.lane_tag        4   5    249.0 257.0    163.0
-  u_pri_split.lane_slot       4   5    249.0 257.0    163.0
 }
 
 # The prior port's control registers, the stream checks and the LLR

@@ -29,6 +29,15 @@ output_ns = [0.0, 0.357]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# the prior port leaves the top through its stream checks: 70% to the top
+[[timing.port]]
+name      = "pri_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.499]
+output_ns = [0.0, 0.357]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -3,5 +3,5 @@
 # ------------------------------------------------------------------
 
 # Prior stream inputs
-set_input_delay {*}$clk_arrival -max $boundary_delay [get_ports pri_*]
-set_input_delay {*}$clk_arrival -min 0               [get_ports pri_*]
+set_input_delay {*}$clk_arrival -max $prior_delay [get_ports pri_*]
+set_input_delay {*}$clk_arrival -min 0            [get_ports pri_*]
