@@ -257,12 +257,13 @@ changed.
        prior data pins lie about 395 um of channel from the input
        register (in_data[374] to u_slice2/pri_data[118]). At the release
        layout's wire speed that is about 610 ps, beyond the 536 ps
-       proposed for the top.
+       first proposed for the top.
      - high
      - The split was derived from placement trial PT1 of the top without
-       lane registers: the latest input reached the slice pins 423 ps
-       after the clock, the latest data bit 377 ps (specification
-       section 13). The flat timing check judges the whole path.
+       lane registers (latest input at the slice pins 423 ps after the
+       clock) and the routed run L1 (439 ps), and set to 500 ps for the
+       top and 214 ps for the slice (specification section 13). The flat
+       timing check judges the whole path.
      - run PT1 (runs/r14_chain_balance.rst), the flat timing check and
        sign-off of release 1.1.
    * - 23
@@ -285,7 +286,7 @@ changed.
      - medium
      - Statements reworded (specification sections 8.1, 9.2 and 13,
        interface notes section 2). The slice's prior inputs are given
-       536 ps in its SDC, and sign-off holds them to it by a ``pri_*``
+       500 ps in its SDC, and sign-off holds them to it by a ``pri_*``
        port entry.
      - sign-off sdc and slack items of the slice.
    * - 25
@@ -315,7 +316,7 @@ changed.
      - layout runs of release 1.1.
    * - 28
      - Finding 14's cover ended at the lane register at the turn. Its path
-       now ends at a west slice's pins, inside the top's 536 ps.
+       now ends at a west slice's pins, inside the top's 500 ps.
      - low
      - Reopened and covered by the slice pin arrival in PT1 and by flat
        timing through the slice pins.

@@ -425,8 +425,15 @@ and no logic is added to reach a length.
 The top chain that holds the pclk registers changes clock twice. At
 each change a lockup latch (DLLx1) clocked by the clock of the flop
 before it feeds the next flop's scan input, so the top has two latches.
-Their output paths are bounded by a maximum delay of one core period. A
-scan flop of the kit has only an inverted output, so each scan input
+In mode shift the tester must drive clk and pclk from one shift clock,
+so that their rising edges reach the block's pins together. The latch
+paths are then timed on the shift edges like any other path: a latch
+opens on the falling edge of its own clock, so it gives the next flop
+half a shift period of setup and half a period of hold. The two trees'
+insertion delays differ by about 0.3 ns, so the two clocks may reach the
+pins up to about 4.5 ns apart before either check fails. In mode func the
+two clocks are unrelated, and the latch paths are bounded by a maximum
+delay of one core period with no hold check. A scan flop of the kit has only an inverted output, so each scan input
 takes the previous flop's inverted output and the data inverts at every
 flop. The order of each chain is in the stitch reports
 (``build/idm_top/reports/scan_chains.rpt`` and the slice's), which the

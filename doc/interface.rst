@@ -69,8 +69,8 @@ the top registers the other end. Cycle counts below are between the two
 registers. The budget of each crossing is half a period on each side,
 except the prior port (pri_valid, pri_sof, pri_tag, pri_slot and
 pri_data). The top drives it through the stream checks, and its inputs
-may arrive up to 536 ps after the mean clock arrival at the slice's
-registers, which leaves the slice 178 ps (specification section 13).
+may arrive up to 500 ps after the mean clock arrival at the slice's
+registers, which leaves the slice 214 ps (specification section 13).
 
 ===============  ===  =====  =======  =====================================================
 Port             Dir  Width  Edge     Description

@@ -660,14 +660,16 @@ channel through a 5.6 um gap, and global routing failed there.
 
 The timing margins used at each level boundary are half a period on each
 side (357 ps), because every slice port is registered next to its pin and
-the top registers the other end. The prior port is split 75% to the top
-(536 ps) and 25% to the slice (178 ps). The top's side holds the stream
+the top registers the other end. The prior port is split 70% to the top
+(500 ps) and 30% to the slice (214 ps). The top's side holds the stream
 checks and up to 395 um of wire from the east column to a west slice's
 pins. In a placement trial of the top without lane registers (run PT1),
 the latest input arrived 423 ps after the clock (pri_valid of u_slice1
-and u_slice3) and the latest data bit 377 ps, which leaves about 110 ps
-for routing. The slice's side is the path from its pins to idm_soft's
-input register, which stands at the pins.
+and u_slice3) and the latest data bit 377 ps; routed (run L1) they
+arrived 439 and 432 ps after it. The slice's side is the path from its
+pins to idm_soft's input register, which stands at the pins, and takes
+an input buffer and a hold buffer; at a 75% split it missed by 0.4 ps in
+the flow (run L1).
 
 The chains need the top to hold a third of a slice's flops, and the
 spread is taken as (longest - shortest) / longest. Release 1.0 had 9,168

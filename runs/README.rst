@@ -15,6 +15,9 @@ at SS, hold at FF), which sign-off reads differently (its excerpts are in
 signoff_slice.txt and signoff_top.txt). Hold, DRC and routed overflow are
 not measured before the clock tree and routing, so those columns read
 "n/m" (not measured); DRC of the F runs is the router's marker count.
+Overflow of a routed run is the last global route's, in tracks. For the
+top's routed runs before REL2 it was given by the global route but not
+recorded, and their builds are gone, so it reads "n/r" (not recorded).
 
 ====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 Run   Commit   Level      Stage          WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -29,24 +32,28 @@ P3    f0ec1c3  idm_top    placement      +45.8     0         n/m    382       n/
 P4    72aef32  idm_slice  place, chains  +6.1      0         n/m    0         n/m  8,689 um2   r05_scan_stitching
 P4    72aef32  idm_top    place, chains  +50.1     0         n/m    227       n/m  1,819 um2   r05_scan_stitching
 F2    1edbb81  idm_slice  routed         0         0         0      0         0    10,030 um2  r06_routing_and_freeze
-F2    1edbb81  idm_top    routed         -305.5    -195.1    0      n/m       5    2,667 um2   r06_routing_and_freeze
+F2    1edbb81  idm_top    routed         -305.5    -195.1    0      n/r       5    2,667 um2   r06_routing_and_freeze
 F5    b859c5b  idm_slice  routed         0         0         0      0         0    10,802 um2  r06_routing_and_freeze
-F5    b859c5b  idm_top    routed         -445.5    -264.4    -3.2   n/m       4    2,981 um2   r06_routing_and_freeze
+F5    b859c5b  idm_top    routed         -445.5    -264.4    -3.2   n/r       4    2,981 um2   r06_routing_and_freeze
 R07B  6a61462  idm_slice  routed         +14.6     0         +13.8  0         0    n/m         r07_flow_timing
-F6m   1b9610d  idm_top    routed         0         0         0      n/m       0    n/m         r08_top_routing
-T1    5d6cd6a  idm_top    routed         -274.2    -225.7    -8.5   n/m       0    3,962 um2   r10_top_closure
-T2    98e378f  idm_top    routed         -182.4    -51.9     0      n/m       0    n/m         r10_top_closure
+F6m   1b9610d  idm_top    routed         0         0         0      n/r       0    n/m         r08_top_routing
+T1    5d6cd6a  idm_top    routed         -274.2    -225.7    -8.5   n/r       0    3,962 um2   r10_top_closure
+T2    98e378f  idm_top    routed         -182.4    -51.9     0      n/r       0    n/m         r10_top_closure
 T3    395aa96  idm_slice  routed         0         0         0      0         0    9,500 um2   r10_top_closure
-T3    395aa96  idm_top    routed         0         0         0      n/m       2    3,839 um2   r10_top_closure
-T5    af1a611  idm_top    routed         0         0         0      n/m       0    n/m         r10_top_closure
+T3    395aa96  idm_top    routed         0         0         0      n/r       2    3,839 um2   r10_top_closure
+T5    af1a611  idm_top    routed         0         0         0      n/r       0    n/m         r10_top_closure
 T6    d4e255b  idm_slice  routed         0         0         0      0         0    9,478 um2   r10_top_closure
-T6    d4e255b  idm_top    routed         0         0         0      n/m       0    3,621 um2   r10_top_closure
-T7    5dbe7ca  idm_top    routed         0         0         0      n/m       0    3,738 um2   r09_crosstalk
+T6    d4e255b  idm_top    routed         0         0         0      n/r       0    3,621 um2   r10_top_closure
+T7    5dbe7ca  idm_top    routed         0         0         0      979       0    3,738 um2   r09_crosstalk
 REL2  c06cfb9  idm_slice  sign-off       +21.8     0         +13.6  0         0    9,339 um2   r11_release
-REL2  c06cfb9  idm_top    sign-off       +4.6      0         +11.8  n/m       0    3,452 um2   r11_release
+REL2  c06cfb9  idm_top    sign-off       +4.6      0         +11.8  979       0    3,452 um2   r11_release
 ====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
-The top's overflow is the global-route estimate made at placement. The
+The top's overflow of the P runs is the global-route estimate made at
+placement. The release layout's last global route left 979 tracks of
+overflow (4 in x, none in y, on 963 gcell edges), which the detailed
+router cleared with no marker; the layout is T7's, rebuilt byte for byte,
+so T7 has the same figure. The
 function sign-off runs (lock, design, bench, mutants) are listed in the
 README with their figures. From R07B on, the flow times as sign-off does
 (run record R07), so a routed WNS of 0 means met with the flow's 5 ps
