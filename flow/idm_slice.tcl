@@ -137,6 +137,8 @@ set place_density         0.70
 #   register bus              bits       columns (um)
 set port_registers {
   u_soft.in_data              0 127    156.0 168.0
+  u_soft.in_tag               0   1    156.0 168.0
+  u_soft.in_slot              0   1    156.0 168.0
 }
 
 # ------------------------------------------------------------------
