@@ -295,12 +295,20 @@ scan       scan_out                                    out  clk    7.14 ps   4 n
 =========  ==========================================  ===  =====  ========  =========  ===
 
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded
-with 10 fF. The functional and APB ports keep their budgets in mode
+with 10 fF. Every mode's SDC at both levels sets a maximum fanout of 64
+(rules.sdc), which the flow's repairs work to and sign-off's electrical
+check judges; the libraries set none. The functional and APB ports keep their budgets in mode
 shift, so that every port stays constrained there. The scan ports carry
 no data in mode func and take a token 1% of the core period there. A
 minimum delay of 0 means that the block meets hold for an input that
 changes right at the reference edge, and that its outputs do not change
 before that edge.
+
+Inside the block, every slice port is registered at both ends and its
+cycle split evenly, except the slice's prior inputs, which the top drives
+from its prior input register through the stream checks: the top takes
+500 ps and the slice 214 ps (specification section 13, run record R14).
+The flat timing check of section 9.1 judges these paths whole.
 
 The integrator supplies clk at the block's clk pin and pclk at its pclk
 pin. The chip's side of each port is then timed against the block's own

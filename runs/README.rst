@@ -47,6 +47,13 @@ T6    d4e255b  idm_top    routed         0         0         0      n/r       0 
 T7    5dbe7ca  idm_top    routed         0         0         0      979       0    3,738 um2   r09_crosstalk
 REL2  c06cfb9  idm_slice  sign-off       +21.8     0         +13.6  0         0    9,339 um2   r11_release
 REL2  c06cfb9  idm_top    sign-off       +4.6      0         +11.8  979       0    3,452 um2   r11_release
+PT1   d61958d  idm_top    placement      +165.8    0         n/m    n/m       n/m  n/m         r14_chain_balance
+L1    d61958d  idm_slice  routed         -0.4      -0.0      0      n/r       0    9,374 um2   r14_chain_balance
+L1    d61958d  idm_top    routed         0         0         0      n/r       0    3,499 um2   r14_chain_balance
+L2    22671f9  idm_slice  routed         0         0         0      23        0    9,501 um2   r14_chain_balance
+L2    22671f9  idm_top    routed         0         0         0      1,058     0    3,423 um2   r14_chain_balance
+L3    3b5c33c  idm_slice  routed         0         0         0      15        0    9,616 um2   r14_chain_balance
+L3    3b5c33c  idm_top    routed         0         0         0      718       0    3,290 um2   r14_chain_balance
 ====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -67,4 +74,6 @@ that make rebuilt from a clean checkout for release 1.0; REL before it
 and REL3 after it rebuilt the same layout byte for byte (run record
 R11). T7 is the layout that the release runs rebuild. Run record R12
 measures the top's IR drop on REL2's layout with bump feeds, which is
-no layout run and has no row.
+no layout run and has no row. PT1 to L3 are the layouts of release 1.1's
+chain balance (run record R14): PT1's WNS is the worst slack at the
+slices' prior pins against the slice model, at placement.

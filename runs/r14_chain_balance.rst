@@ -53,6 +53,8 @@ L1    d61958d  slice prior inputs at 75% of the   439 ps controls, 432 ps     -0
                in_data held at the pins
 L2    22671f9  slice prior inputs at 70%          routed, met                 0 / 0 ps
                (499.8 ps)
+L3    3b5c33c  idm_soft's tag and slot input      routed, met                 0 / 0 ps
+               registers also held at the pins
 ====  =======  =================================  ==========================  ============================
 
 In L1 the slice's worst path was pri_data[70] to u_soft.in_data[70],
@@ -67,6 +69,22 @@ exceptions,clocks,crossings``) passed at both levels. The slice's worst
 setup path was pri_tag[0] to u_soft.in_tag[0], +0.77 ps at SS, because
 only in_data was held at the pins; the top's was pri_data[210] to
 u_pri_split.in_data[210], +0.83 ps.
+
+``make check-flat-timing`` on L2 met every limit. In mode func at SS
+the flat view read +2.53 ps overall (an LLR output) and +7.98 ps at the
+slice boundary (u_stage.pair1_data[247] to u_slice3's load register);
+the worst prior path, u_pri_split.in_sof to u_slice3/u_soft.in_tag[1],
+read +23.0 ps. Hold read +13.69 ps at FF.
+
+L3 holds idm_soft's in_tag and in_slot at their pin heights as well. Its
+sign-off timing items (``--only slack,electrical``) passed at both
+levels: the slice at +4.0 ps setup (pri_data[103] to
+u_soft.in_data[103], SS) and +11.3 ps hold (FF), the top at +3.7 ps
+setup (llr_data[611] output, SS) and +14.1 ps hold (FF).
+
+The prior path keeps little margin on either side of the boundary,
+because the split only divides one path of about 690 ps: the flat view's
++23 ps is all there is to share.
 
 Chains
 ======
