@@ -31,6 +31,9 @@ TIMING_MODES   ?= func shift
 CLOCK_CORNERS  ?= SS TT FF
 IR_CORNER      ?= SS
 
+# Feed points of the top's bumps, included by its sign-off configuration
+BUMP_SOURCES  := signoff/$(TOP).bumps.toml
+
 PARTS := $(CHECK_DIR)/parts
 MACRO_LIBS := $(foreach m,$(sort $(MACROS_$(SLICE)) $(MACROS_$(TOP))),$(LIB_DIR)/$(m).lib)
 CHECK_COMMON := scripts/check_report.tcl
@@ -149,15 +152,31 @@ check-ir-shift: $(PARTS)/ir_$(SLICE).txt $(PARTS)/ir_$(TOP).txt
 checks: check-flat-timing check-boundary-clock check-ir-shift
 
 # ------------------------------------------------------------------
-# Bump feed points of the top (run record R12)
+# Bump feed points of the top
 # ------------------------------------------------------------------
 
-# Feed points of a bump pattern on the top's M9 straps, as [power]
-# sources entries for a copy of the top's sign-off configuration.
-BUMP_PITCH ?= 40
-.PHONY: bump-sources
-bump-sources: $(BUILD)/$(TOP)/bump_sources_$(BUMP_PITCH).toml
+# The top's sign-off configuration includes the feed points of one bump
+# per rail every 40 um, so every run judges the drop at the bumps. The
+# file is committed: bump-sources writes it again from the routed top,
+# and check-bump-sources fails where it differs from the generator's.
+BUMP_PITCH   ?= 40
+bump_command  = python3 scripts/bump_sources.py --def $(1) --pitch $(BUMP_PITCH) --out $(2)
 
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(BUILD)/$(TOP)/final.def
+	$(call bump_command,$<,$(BUMP_SOURCES))
+
+check-bump-sources: scripts/bump_sources.py
+	@mkdir -p $(CHECK_DIR)
+	@$(call bump_command,$(CHECK_TOP_DEF),$(CHECK_DIR)/$(notdir $(BUMP_SOURCES)))
+	@if cmp -s $(BUMP_SOURCES) $(CHECK_DIR)/$(notdir $(BUMP_SOURCES)); then \
+	   echo "check-bump-sources: $(BUMP_SOURCES) matches $(CHECK_TOP_DEF)"; \
+	 else \
+	   diff $(BUMP_SOURCES) $(CHECK_DIR)/$(notdir $(BUMP_SOURCES)) | cut -c1-120 | head -n 8; \
+	   echo "check-bump-sources: $(BUMP_SOURCES) is stale against $(CHECK_TOP_DEF); run make bump-sources"; \
+	   exit 1; \
+	 fi
+
+# Feed points of other pitches, for trials on a copy of the configuration
 $(BUILD)/$(TOP)/bump_sources_%.toml: scripts/bump_sources.py $(BUILD)/$(TOP)/final.def
-	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/final.def --pitch $* > $@.new
-	mv $@.new $@
+	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/final.def --pitch $* --out $@

@@ -65,7 +65,7 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
-ci:: signoff-function route gds check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
+ci:: signoff-function route gds check-bump-sources check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
 
 # ------------------------------------------------------------------
 # Pictures of both routed levels for the README

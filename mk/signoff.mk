@@ -17,7 +17,7 @@ ifeq ($(filter mk/crosstalk.mk,$(MAKEFILE_LIST)),)
 endif
 
 # The project's checks, in the order they run
-SIGNOFF_CHECKS := gatesim-scan gatesim-reset check-flat-timing check-boundary-clock check-ir-shift \
+SIGNOFF_CHECKS := check-bump-sources gatesim-scan gatesim-reset check-flat-timing check-boundary-clock check-ir-shift \
   check-crosstalk check-floorplan check-scan-chains check-routed cell-reports equiv
 SIGNOFF_RESULTS := layout signoff-$(SLICE) signoff-$(TOP) $(SIGNOFF_CHECKS)
 
@@ -69,6 +69,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_DIR)/summary.txt
 	@mkdir -p $(SIGNOFF_STEPS)
 	$(call signoff_step,layout,$(signoff_layout))
+	$(call signoff_step,check-bump-sources,$(signoff_make) check-bump-sources)
 	$(call signoff_step,signoff-$(SLICE),$(call signoff_run,$(SLICE)))
 	$(call signoff_step,signoff-$(TOP),$(call signoff_run,$(TOP)))
 	$(call signoff_step,gatesim-scan,$(signoff_make) gatesim-scan)

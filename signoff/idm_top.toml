@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------
 # idm_top.toml : sign-off configuration of the block top level
 # ------------------------------------------------------------------
-include = "signoff/idm_top.limits.toml"
+# The bump feed points are generated from the routed top (make
+# bump-sources) and checked against it by make check-bump-sources.
+include = ["signoff/idm_top.limits.toml", "signoff/idm_top.bumps.toml"]
 design  = "designs/idm_top.json"
 patience = 3
 
