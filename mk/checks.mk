@@ -127,8 +127,12 @@ check-boundary-clock: $(clock_parts)
 # IR drop in scan shift
 # ------------------------------------------------------------------
 
-# $(call ir_env,LEVEL,DEF,SPEF)
-ir_env = CHECK_LEVEL=$(1) CHECK_WORK=$(CHECK_DIR)/ir_$(1) \
+# The top is fed at the bump feed points of its sign-off configuration,
+# the slice at its M6 pins.
+#   $(call ir_env,LEVEL,DEF,SPEF)
+ir_sources_$(SLICE) :=
+ir_sources_$(TOP)   := $(BUMP_SOURCES)
+ir_env = CHECK_LEVEL=$(1) CHECK_WORK=$(CHECK_DIR)/ir_$(1) CHECK_SOURCES=$(ir_sources_$(1)) \
   CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" \
   CHECK_LIBS="$(call libs,$(1),$(IR_CORNER))" CHECK_SDC=constraints/$(1)/shift.sdc \
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_REPORT=$(PARTS)/ir_$(1).txt \
@@ -140,7 +144,7 @@ $(PARTS)/ir_$(SLICE).txt: scripts/ir_drop.tcl $(CHECK_COMMON) \
 	  $(CHECK_OPENROAD) scripts/ir_drop.tcl,$@)
 
 # The slice's shift power, from its own part, is a macro power here.
-$(PARTS)/ir_$(TOP).txt: scripts/ir_drop.tcl $(CHECK_COMMON) \
+$(PARTS)/ir_$(TOP).txt: scripts/ir_drop.tcl $(CHECK_COMMON) $(BUMP_SOURCES) \
 		$(call sdc_files,constraints/$(TOP)/shift.sdc) $(PARTS)/ir_$(SLICE).txt FORCE
 	$(call check_run,ir_$(TOP),$(call ir_env,$(TOP),$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF)) \
 	  $(CHECK_OPENROAD) scripts/ir_drop.tcl,$@)

@@ -22,6 +22,44 @@ file mkdir $work_dir
 # Layout and libraries
 # ------------------------------------------------------------------
 
+# Feed points of each supply from the [power] sources of a sign-off
+# configuration file, as {net {layer x y ...}}
+proc read_sources {path} {
+  set sources {}
+  set section {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^\[([\w.]+)\]$} $line -> section]} {
+      continue
+    }
+    if {$section eq "power" && [regexp {^sources\.(\w+)\s*=\s*\[(.*)\]$} $line -> name body]} {
+      set point {\[\s*"(\w+)"\s*,\s*(-?[0-9.]+)\s*,\s*(-?[0-9.]+)\s*\]}
+      set points {}
+      foreach {match layer x y} [regexp -all -inline $point $body] {
+        lappend points $layer $x $y
+      }
+      set left [regsub -all {[\s,]+} [regsub -all $point $body {}] {}]
+      if {$left ne {} || [llength $points] == 0} {
+        error "$path: unparsed sources of $name near '[string range $left 0 40]'"
+      }
+      dict set sources $name $points
+      continue
+    }
+    error "$path: unparsed line '[string range $line 0 80]'"
+  }
+  close $channel
+  return $sources
+}
+
+set sources {}
+if {$::env(CHECK_SOURCES) ne {}} {
+  set sources [read_sources [::check::input sources $::env(CHECK_SOURCES)]]
+}
+
 read_lef [::check::input tech_lef $::env(CHECK_TECH_LEF)]
 foreach lef [::check::inputs lefs $::env(CHECK_LEFS)] {
   read_lef $lef
@@ -152,8 +190,8 @@ source $::env(CHECK_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# The grid is fed at its block pins, which must all lie on one layer,
-# the net's highest: that is how sign-off feeds it.
+# Without feed points the grid is fed at its block pins, which must all
+# lie on one layer, the net's highest: that is how sign-off feeds it.
 proc pin_layers {net} {
   set layers {}
   set shapes 0
@@ -168,22 +206,80 @@ proc pin_layers {net} {
   return [list $shapes [dict keys $layers]]
 }
 
+# The solver feeds a net at its pins, so the pins become plain wires and
+# each feed point a pin box as wide as the wire under it, square.
+proc feed_at_points {block net points} {
+  set tech [[$block getDataBase] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq {}} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set layers {}
+  foreach {layer_name x y} $points {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "feed point on unknown layer $layer_name"
+    }
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set width 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+          set width [expr {max($width, min([$box getDX], [$box getDY]))}]
+        }
+      }
+    }
+    if {$width == 0} {
+      error "feed point ($x, $y) on $layer_name is on no wire of [$net getName]"
+    }
+    set half [expr {$width / 2}]
+    odb::dbBox_create $bpin $layer [expr {$px - $half}] [expr {$py - $half}] [expr {$px + $half}] [expr {$py + $half}]
+    dict set layers $layer_name 1
+  }
+  $bpin setPlacementStatus FIRM
+  return [list [expr {[llength $points] / 3}] [dict keys $layers]]
+}
+
 set limit [dict get $limits $level]
 foreach {name voltage} [list VDD $supply VSS 0.0] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no supply net $name"
   }
-  lassign [pin_layers $net] shapes layers
-  if {$shapes == 0 || [llength $layers] != 1} {
-    error "$name needs block pins on one layer, has $shapes pin shapes on {$layers}"
+  if {[dict size $sources]} {
+    if {![dict exists $sources $name]} {
+      error "$::env(CHECK_SOURCES) gives no feed points of $name"
+    }
+    lassign [feed_at_points $block $net [dict get $sources $name]] count layers
+    ::check::row_out input ${name}_sources "$count feed points on [join $layers {, }]"
+  } else {
+    lassign [pin_layers $net] shapes layers
+    if {$shapes == 0 || [llength $layers] != 1} {
+      error "$name needs block pins on one layer, has $shapes pin shapes on {$layers}"
+    }
+    ::check::row_out input ${name}_sources "$shapes pin shapes on [lindex $layers 0]"
   }
-  ::check::row_out input ${name}_sources "$shapes pin shapes on [lindex $layers 0]"
 
   set voltage_file $work_dir/$name.voltage.csv
   file delete $voltage_file
   set_pdnsim_net_voltage -net $name -voltage $voltage
-  analyze_power_grid -net $name -voltage_file $voltage_file
+  analyze_power_grid -net $name -voltage_file $voltage_file \
+    -enable_em -em_outfile $work_dir/$name.current.csv
 
   # Worst departure from the rail's voltage over every cell pin
   set channel [open $voltage_file]
