@@ -184,3 +184,24 @@ check-bump-sources: scripts/bump_sources.py
 # Feed points of other pitches, for trials on a copy of the configuration
 $(BUILD)/$(TOP)/bump_sources_%.toml: scripts/bump_sources.py $(BUILD)/$(TOP)/final.def
 	python3 scripts/bump_sources.py --def $(BUILD)/$(TOP)/final.def --pitch $* --out $@
+
+# ------------------------------------------------------------------
+# Drop maps
+# ------------------------------------------------------------------
+
+# Pictures of the top's drop and grid currents from an analysis folder
+# with NET.voltage.csv and NET.current.csv: a sign-off run's ir folder,
+# or $(CHECK_DIR)/ir_$(TOP) with IR_MAP_SUPPLY=0.63 for shift.
+IR_MAP_DIR    ?= $(BUILD)/signoff/$(TOP)/ir
+IR_MAP_SUPPLY ?= 0.7
+IR_MAP_MAX_MV ?= 20
+ir_map = python3 scripts/ir_map.py --voltage $(IR_MAP_DIR)/$(1).voltage.csv \
+  --current $(IR_MAP_DIR)/$(1).current.csv --supply $(2) --net $(1) --def $(CHECK_TOP_DEF) \
+  --lef $(SLICE_LEF) $(foreach m,$(MACROS_$(TOP)),--lef $(LIB_DIR)/$(m).lef) \
+  --sources $(BUMP_SOURCES) --max-mv $(IR_MAP_MAX_MV) --out $(IR_MAP_DIR)/$(1).png
+
+.PHONY: ir-map
+ir-map:
+	$(call ir_map,VDD,$(IR_MAP_SUPPLY))
+	$(call ir_map,VSS,0)
+
