@@ -110,7 +110,8 @@ changed.
      - IR drop on the first placed slice, then sign-off ir at both
        levels (next layout pass). Run R12 fed the top's sign-off ir item
        at the bumps: 2.74% at 40 um per rail fails the 2.5% share, 2.27%
-       at 30 um meets it; open.
+       at 30 um meets it. The sign-off configuration now feeds the top
+       at the 40 um bumps, and the mesh of run R13 (G1) reads 1.31%.
    * - 9
      - 11,390 um2 of macros and 11,000 um2 of cells fill 190 x 190 um at
        exactly 62% before scan, hold buffers, taps and the tree.

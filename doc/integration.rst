@@ -322,50 +322,64 @@ come out of the chip's share of the cycle.
 
 The static drop limit of 3% of the supply is shared as 2.5% for the
 top's grid and 0.5% inside a slice, and each level is judged against its
-own share. The top's grid is the M8 and M9 mesh (1.6 um straps at a
-10.08 um pitch) down through M7 to the slices' M6 straps, with 45 VDD and
-46 VSS pin shapes on M9. The slice is fed at its M6 pins.
+own share. The slice is fed at its M6 pins.
 
-The top's share assumes that the chip feeds the M9 straps from bumps,
-one per rail every 40 um in both directions, each spread over its 16 um
-pad (review log, finding 8). The top's sign-off configuration gives no
-feed points, so sign-off feeds each supply along the whole length of its
-M9 pin shapes, which is an ideal supply, and the release runs read
-1.36% that way. Run record R12 gave the same sign-off item the bump
-patterns as feed points on the M9 straps (scripts/bump_sources.py). With
-bumps every 40 um per rail it reads 2.74% on VDD (19.2 mV, at the middle
-of u_slice2), which fails the top's share; with bumps every 30 um it
-reads 2.27% on VDD and 1.70% on VSS, which meets it. The block therefore
-needs bumps every 30 um per rail or closer, each landing on an M9 strap
-of its rail (the straps of a rail are 20.16 um apart). This is open for
-release 1.0. A trial that placed the top's M8 and M9 straps at a 6.72 um
-pitch in place of 10.08 routed clean and read 2.09% on VDD with 40 um
-bumps (run record R12); it has not been through a release. The figures are listed
-below.
+The block needs one bump per rail every 40 um in both directions, VDD
+and VSS interleaved diagonally, each over a 16 um pad that lands on an
+M9 strap of its rail (review log, finding 8). The top's sign-off
+configuration includes the feed points of that pattern
+(signoff/idm_top.bumps.toml), so the sign-off's ir item and the shift
+check both judge the drop at the bumps. Each bump feeds the M9 strap of
+its rail nearest to it at five points 4 um apart. The file is generated
+from the routed top by ``make bump-sources``, and ``make
+check-bump-sources`` fails where it differs from the layout.
+
+The top's grid, whose settings are listed below, runs from the M9
+straps through M8 and M7 to the slices' M6 straps. The analysis draws
+each slice's current at the middle of each of its M6 pin straps, 94.068
+um from the slice's west edge. M7 therefore sets a VSS and a VDD strap
+0.308 um either side of that line over every slice, with its pitch a
+36th of the 198.144 um step between the slice columns.
+
+=====  =====  ========  =========  ========  ==============================
+Layer  Width  Spacing   Pitch per  Offset    Use
+       (um)   (um)      rail (um)  (um)
+=====  =====  ========  =========  ========  ==============================
+M9     1.60   1.20      5.60       2.00      vertical, bump landings, pins
+M8     1.60   1.20      5.60       2.00      horizontal
+M7     0.544  0.072     5.504      4.072     vertical, to the slices' M6
+M6     0.288  2.40      5.376      0.072     horizontal, top's rows only
+M5     0.12   2.58      5.40       0.30      vertical, top's rows only
+=====  =====  ========  =========  ========  ==============================
+
+The figures are listed below. The release mesh (M7 at 5.04 um, M8 and M9
+at 10.08 um) read 2.74% on VDD with the same bumps and failed the top's
+share, and needed bumps every 30 um per rail (run record R12).
 
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
 =====  =====  ==========================  ============  =======  ==============================
-top    func   typical corner, M9 pins     1.36%         2.5%     sign-off of release run REL2
-              fed along their length      (9.5 mV of
-                                          0.7 V)
-top    func   bumps every 40 um per rail  2.74% VDD,    2.5%     sign-off ir item, run record
-              on 16 um pads               2.25% VSS                R12, layout of REL2 (open)
-top    func   bumps every 30 um per rail  2.27% VDD,    2.5%     sign-off ir item, run record
-              on 16 um pads               1.70% VSS                R12, layout of REL2
-top    func   mesh at twice the present   3.4%          2.5%     sign-off of an earlier layout
-              pitch                                              (run record R06)
+top    func   typical corner, bumps       1.31% VDD     2.5%     sign-off ir item, run G1
+              every 40 um per rail        (9.1 mV of             (run record R13)
+                                          0.7 V),
+                                          1.22% VSS
+top    shift  25% toggle, SS, slices as   0.68% VDD,    2.5%     ``make check-ir-shift``,
+              macros of 43.3 mW each,     0.67% VSS              run G1
+              bumps every 40 um
+top    func   release mesh, bumps every   2.74% VDD,    2.5%     sign-off ir item, run G0
+              40 um per rail              2.25% VSS              (run record R13)
 slice  func   typical corner, M6 pins     0.48%         0.5%     sign-off of release run REL2
               fed along their length      (3.4 mV)
 slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
-                                          0.13% VSS              release run REL2
-top    shift  25% toggle, SS, slices as   0.76% VDD,    2.5%     ``make check-ir-shift``,
-              macros of 43.3 mW each      0.77% VSS              release run REL2
+                                          0.13% VSS              run G1
 =====  =====  ==========================  ============  =======  ==============================
 
-The slice's functional drop of 0.48% leaves 0.02 points of its 0.5%
-share, so a slice at a higher activity than the sign-off's workload may
-exceed it. Shift mode was analysed with the pin feed only.
+With the slice's 0.48% the block reaches 1.79% on VDD at 40 um bumps,
+against the 3% limit. The slice's functional drop leaves 0.02 points of
+its 0.5% share, so a slice at a higher activity than the sign-off's
+workload may exceed it. The top's figure at a slice is taken on the line
+where the analysis draws that slice's current, not where its cells draw
+it. Bumps offset from the pattern above were not analysed.
 
 6 Routing over the slices
 =========================
@@ -548,8 +562,9 @@ Every input and register output toggles at 25% of the shift clocks
 (100 MHz, from the shift SDC), and the power is taken at SS. Each store
 is given the fixed power of section 2.3 in place of its view's. At the
 top each slice is a macro whose power is the slice's own shift power
-from the slice's part of the check. Each grid is fed at its block pins on
-their one layer (M6 in the slice, M9 at the top), as sign-off feeds it.
+from the slice's part of the check. The slice is fed at its M6 pins.
+The top is fed at the bump feed points of its sign-off configuration
+(section 5), each a square as wide as the M9 strap under it.
 M8 and M9 are given the resistance of the kit's extraction rules,
 because the platform gives them none.
 
@@ -627,14 +642,14 @@ mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a     
                     its reset)
 ==================  ==========================================  ===============  ============================
 
-The top's static IR drop with bumps every 40 um per rail is 2.74% on
-VDD against its share of 2.5% (section 5, run record R12); it is open,
-and integration must provide bumps every 30 um per rail (2.27%) or
-closer.
+The top's mesh of run G1 meets its IR share with bumps every 40 um per
+rail (section 5, run record R13), but it is not in release 1.0, whose
+mesh needs bumps every 30 um per rail.
 
 The points below are not covered by any analysis of the block.
 
-- The IR drop in scan shift with bump feeds (section 5).
+- A bump pattern offset from the one of section 5, and pads that reach
+  more than one strap of their rail.
 - Chip wires over the block (section 6).
 - The SRAM macros' layout, and their timing and power at any corner but
   typical (section 2.3).

@@ -54,6 +54,9 @@ L2    22671f9  idm_slice  routed         0         0         0      23        0 
 L2    22671f9  idm_top    routed         0         0         0      1,058     0    3,423 um2   r14_chain_balance
 L3    3b5c33c  idm_slice  routed         0         0         0      15        0    9,616 um2   r14_chain_balance
 L3    3b5c33c  idm_top    routed         0         0         0      718       0    3,290 um2   r14_chain_balance
+G1    9bb83fc  idm_top    routed         0         0         0      971       0    3,580 um2   r13_top_grid
+G1    9bb83fc  idm_top    sign-off       +12.6     n/m       +13.0  971       0    n/m         r13_top_grid
+L4    9bb83fc  idm_top    routed         0         0         0      499       0    3,333 um2   r13_top_grid
 ====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -76,4 +79,8 @@ R11). T7 is the layout that the release runs rebuild. Run record R12
 measures the top's IR drop on REL2's layout with bump feeds, which is
 no layout run and has no row. PT1 to L3 are the layouts of release 1.1's
 chain balance (run record R14): PT1's WNS is the worst slack at the
-slices' prior pins against the slice model, at placement.
+slices' prior pins against the slice model, at placement. G1 is the top with the mesh of
+run record R13 on the release RTL, routed on the release slice, and L4
+the same mesh with release 1.1's RTL on L3's slice; its sign-off row comes from
+the sign-off command's timing, ir and drc items alone (``--only``).
+R13's run G0 is REL2's layout judged at the bumps, and has no row.
