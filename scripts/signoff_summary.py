@@ -28,6 +28,8 @@ RULES = {
     "layout": Rule("layout of both levels to GDS", [(r"^layout: every file written$", 1)]),
     "signoff-idm_slice": Rule("sign-off run, idm_slice", verdict=True),
     "signoff-idm_top": Rule("sign-off run, idm_top", verdict=True),
+    "check-bump-sources": Rule("bump feed points against the routed top",
+                               [(r"^check-bump-sources: signoff/idm_top\.bumps\.toml matches \S+$", 1)]),
     "gatesim-scan": Rule("scan shift through every chain", [(r"^gatesim scan: PASS$", 1)]),
     "gatesim-reset": Rule("four-state reset simulation", [(r"^gatesim reset: PASS$", 1)]),
     "check-flat-timing": Rule("flat timing", [(r"^flat_timing\.rpt: \d+ sections, all limits met$", 1)]),
