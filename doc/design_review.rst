@@ -266,7 +266,9 @@ changed.
        top and 214 ps for the slice (specification section 13). The flat
        timing check judges the whole path.
      - run PT1 (runs/r14_chain_balance.rst), the flat timing check and
-       sign-off of release 1.1.
+       sign-off of release 1.1. Sign-off passed; the flat check of
+       release run REL11 missed by 5.38 ps on a prior input of
+       u_slice0 (and by 8.49 ps on a load input), which stays open.
    * - 23
      - A lane register moved into the slice would stand right ahead of
        idm_soft's input register, with no logic between. It would serve

@@ -163,6 +163,7 @@ wait for each other on a lock.
 Step                        Purpose
 ==========================  ==========================================================
 layout                      ``make route gds`` of both levels, every routed file present
+check-bump-sources          the committed bump feed points against the routed top
 signoff-idm_slice           the sign-off command on the slice
 signoff-idm_top             the sign-off command on the top
 gatesim-scan                gate-level shift through all 104 chains
@@ -182,10 +183,15 @@ equiv                       routed netlists proved equal to the RTL
 Each step's exit status and log go to ``build/signoff/steps/``.
 ``build/signoff/summary.txt`` gives each step as PASS, PENDING (a miss
 that signoff/pending lists), FAIL or NOT RUN, and closes with a pass only
-when every step passed. In release run REL2 every step passed but
-check-floorplan and check-scan-chains, which are PENDING for the two
-open items of section 10, so the summary closes with a fail
-(runs/make_signoff_summary.txt).
+when every step passed. ``make signoff`` also runs
+``check-bump-sources`` after the layout, which compares the top's bump
+feed points with the routed top (section 5). In release run REL11 every
+step passed but check-floorplan, PENDING for the listed utilization
+miss, and check-flat-timing and check-crosstalk, which failed (section
+10), so the summary closes with a fail (runs/make_signoff_summary.txt).
+The summary also read check-bump-sources as FAIL, for want of a rule for
+its log, although the step passed; the rule was added after the run
+(run record R15).
 
 3 Clocks, resets and modes
 ==========================
@@ -222,8 +228,8 @@ the slice's control edge. The top's tree is built against the slice's
 insertion (specification, section 12). It reaches the slices' clock pins
 earlier than the top's own registers by the insertion that the slice's
 timing model gives, so that the registers on both sides of each slice
-boundary are clocked together. The slice's mean insertion in release run REL2 is
-247.1 ps at SS (section 9.5). The boundary clock check of section 9.2
+boundary are clocked together. The slice's mean insertion in release run REL11 is
+269.7 ps at SS (section 9.5). The boundary clock check of section 9.2
 measures the result.
 
 3.3 Resets
@@ -251,7 +257,7 @@ sym_ready and pri_ready stay low until it has arrived. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of
-release run REL2 (runs/make_signoff_summary.txt, step gatesim-reset), with
+release run REL11 (runs/make_signoff_summary.txt, step gatesim-reset), with
 presetn released 38.4 ns after rst_n,
 sym_ready rose 93 clk cycles after the core's release, and no control
 output was unknown after reset. llr_data and scan_out may be unknown
@@ -352,34 +358,36 @@ M6     0.288  2.40      5.376      0.072     horizontal, top's rows only
 M5     0.12   2.58      5.40       0.30      vertical, top's rows only
 =====  =====  ========  =========  ========  ==============================
 
-The figures are listed below. The release mesh (M7 at 5.04 um, M8 and M9
-at 10.08 um) read 2.74% on VDD with the same bumps and failed the top's
-share, and needed bumps every 30 um per rail (run record R12).
+The figures of release run REL11 are listed below. The release 1.0
+mesh (M7 at 5.04 um, M8 and M9 at 10.08 um) read 2.74% on VDD with the
+same bumps and failed the top's share (run records R12 and R13).
 
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
 =====  =====  ==========================  ============  =======  ==============================
-top    func   typical corner, bumps       1.31% VDD     2.5%     sign-off ir item, run G1
-              every 40 um per rail        (9.1 mV of             (run record R13)
+top    func   typical corner, bumps       1.31% VDD     2.5%     sign-off ir item, release run
+              every 40 um per rail        (9.2 mV of             REL11
                                           0.7 V),
                                           1.22% VSS
-top    shift  25% toggle, SS, slices as   0.68% VDD,    2.5%     ``make check-ir-shift``,
-              macros of 43.3 mW each,     0.67% VSS              run G1
+top    shift  25% toggle, SS, slices as   0.67% VDD,    2.5%     ``make check-ir-shift``,
+              macros of 43.3 mW each,     0.67% VSS              release run REL11
               bumps every 40 um
-top    func   release mesh, bumps every   2.74% VDD,    2.5%     sign-off ir item, run G0
-              40 um per rail              2.25% VSS              (run record R13)
-slice  func   typical corner, M6 pins     0.48%         0.5%     sign-off of release run REL2
-              fed along their length      (3.4 mV)
+slice  func   typical corner, M6 pins     0.45% VDD,    0.5%     sign-off ir item, release run
+              fed along their length      0.49% VSS              REL11
+                                          (3.4 mV)
 slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
-                                          0.13% VSS              run G1
+                                          0.13% VSS              release run REL11
+top    func   release 1.0 mesh, bumps     2.74% VDD,    2.5%     sign-off ir item, run G0
+              every 40 um per rail        2.25% VSS              (run record R13)
 =====  =====  ==========================  ============  =======  ==============================
 
-With the slice's 0.48% the block reaches 1.79% on VDD at 40 um bumps,
-against the 3% limit. The slice's functional drop leaves 0.02 points of
-its 0.5% share, so a slice at a higher activity than the sign-off's
-workload may exceed it. The top's figure at a slice is taken on the line
-where the analysis draws that slice's current, not where its cells draw
-it. Bumps offset from the pattern above were not analysed.
+With the slice's own drop the block reaches 1.76% on VDD and 1.71% on
+VSS at 40 um bumps, against the 3% limit. The slice's functional drop
+on VSS leaves 0.01 points of its 0.5% share, so a slice at a higher
+activity than the sign-off's workload may exceed it. The top's figure
+at a slice is taken on the line where the analysis draws that slice's
+current, not where its cells draw it. Bumps offset from the pattern
+above were not analysed.
 
 6 Routing over the slices
 =========================
@@ -403,16 +411,19 @@ reserved M6 tracks and any wire on M7 or above, on a slice shape on a
 reserved track, on a failed session and on a missing section (run
 record R09, section 6).
 
-In release run REL2 the top routes no signal over any slice: its global
-routing has no capacity on M6 and M7 over the slices, the top's wires
-and vias that touch a slice are pin landings at its edge, and ``make
-check-crosstalk`` passes (no shape off the reserved tracks, none above
-M6). The same check shows why the tracks stay empty. With a wire on
-every one of the 840 free reserved tracks of REL2's slice, the slice
-would miss setup at SS in mode func by 50.3 ps on 152 endpoints (worst
-at scan_in[1] and in the correlation's products) and hold by up to 20.5
-ps; the top's layout makes that case not arise, so the check does not
-judge it. In run F5 the same case missed setup by 81.4 ps (run record
+In release run REL11 the top's global routing has no capacity on M6 and
+M7 over the slices, and no top wire lies off the reserved M6 tracks, but
+seven of the top's M7 wires run over the south slices, from the south
+edge to the horizontal channel (six over u_slice3 at x = 353.9 to 356.3
+um, one over u_slice2 at x = 157.2 um), and ``make check-crosstalk``
+fails on them (section 10). Release 1.0's layout had none, and its check
+passed. The same check shows why the tracks must stay empty. With a wire
+on every one of the 840 free reserved tracks of REL11's slice, the slice
+would miss setup at SS in mode func by 90.4 ps on 614 endpoints (worst at
+the prior inputs, which now take 70% of the cycle from the top) and hold
+by up to 28.9 ps; that case is not judged while the top keeps off the
+tracks. In run F5 the same case missed setup by 81.4 ps and in REL2 by
+50.3 ps (run record
 R09). The reserved tracks can carry the top's buses only after the
 slice is closed against them.
 
@@ -426,23 +437,23 @@ mesh, so no chip signal should be routed over the block.
 Scan is full, with clock gating, and the chip's decompressor sees 104
 chains. scan_en, scan_in and scan_out are never registered inside the
 block. scan_en is a buffer tree, timed in mode shift and held at 0 in
-mode func. The chains are listed below (signoff/pending, stitch of
-release run REL2).
+mode func. The chains are listed below (stitch of release run REL11).
 
 =======  ======  ==========  ==================================  ====================
 Level    Chains  Length      Ports                               Clocks
 =======  ======  ==========  ==================================  ====================
-top      8       442 to 443  scan_in[7:0], scan_out[7:0]         clk, and pclk in one
+top      8       375 to 376  scan_in[7:0], scan_out[7:0]         clk, and pclk in one
                                                                  chain
 slice k  24      382         scan_in[8+24k+j] and                clk
                              scan_out[8+24k+j] for chain j
 =======  ======  ==========  ==================================  ====================
 
 Slice k is ``u_slice<k>`` (k = 0 to 3) and j runs from 0 to 23. The
-spread across the 104 chains is (443 - 382) / 443 = 13.8% against the
-specification's 5%, because the top holds 3,539 flops against the 3,056
-that a third of a slice would need. It is listed as open (section 10),
-and no logic is added to reach a length.
+spread across the 104 chains is (382 - 375) / 382 = 1.8% against the
+specification's 5%. Release 1.0 had 13.8%, with 3,539 flops at the top;
+release 1.1 drops the top's prior lane registers, whose work the slices'
+own prior input registers already did, and leaves 3,003 (run record
+R14).
 
 The top chain that holds the pclk registers changes clock twice. At
 each change a lockup latch (DLLx1) clocked by the clock of the flop
@@ -464,7 +475,7 @@ hand-off folder does not hold.
 The chains shift at 100 MHz on both clocks, with the scan ports' budget
 of 4 ns (section 4). The IR drop in shift assumes that every input and
 register output toggles at 25% of the shift clocks (section 9.3). In
-release run REL2 the gate-level shift simulation passed through all 104
+release run REL11 the gate-level shift simulation passed through all 104
 chains (runs/make_signoff_summary.txt, step gatesim-scan). The chains are inserted in the layout, so the
 equivalence proofs of the routed netlists hold scan_en at 0 and leave
 the chains out. The shift simulation alone covers them.
@@ -582,59 +593,62 @@ shift power from the slice's report.
 9.5 Results
 -----------
 
-The figures of release run REL2 (runs/checks_layout.txt) are listed
-below. Every part of the three checks passed.
+The figures of release run REL11 (runs/checks_layout.txt) are listed
+below. The boundary clock and shift IR checks passed. The flat timing
+check missed in mode func at SS, by 8.49 ps on a load input of
+u_slice3 and 5.38 ps on a prior input of u_slice0, where the same
+sessions with the slices' timing models read +4.86 ps overall and
++12.51 ps at the boundary (run record R14). Every other part passed.
 
 ============================================  =========  =========  =========
-Figure, release run REL2                      SS         TT         FF
+Figure, release run REL11                     SS         TT         FF
 ============================================  =========  =========  =========
-slice insertion from clk pin, min (ps)        226.94     170.18     137.25
-slice insertion from clk pin, mean (ps)       247.08     185.61     150.57
-slice insertion from clk pin, max (ps)        264.83     201.62     166.28
-top tree at the slices' clk pins, min (ps)    226.55     169.66     136.96
-top tree at the slices' clk pins, max (ps)    233.82     175.45     141.90
-top boundary registers, mean (ps)             488.97     366.11     295.58
-boundary clock, spread of means (ps)          16.94      11.77      8.81
-flat setup, func, overall (ps)                +7.60      n/m        +157.14
-flat setup, func, through slice pins (ps)     +11.60     n/m        +317.03
-flat hold, func, overall (ps)                 +36.24     n/m        +13.89
-flat hold, func, through slice pins (ps)      +170.33    n/m        +80.34
-flat setup, shift, overall (ps)               +195.19    n/m        +469.36
-flat hold, shift, overall (ps)                +38.72     n/m        +13.89
-slice shift power (mW, 38.00 in stores)       43.29
-top shift power (mW, slices as macros)        191.00
+slice insertion from clk pin, min (ps)        254.85     188.72     150.86
+slice insertion from clk pin, mean (ps)       269.65     201.39     162.19
+slice insertion from clk pin, max (ps)        291.79     222.93     183.30
+top tree at the slices' clk pins, min (ps)    219.53     165.00     133.95
+top tree at the slices' clk pins, max (ps)    229.26     173.17     140.98
+top boundary registers, mean (ps)             489.53     366.10     295.50
+boundary clock, spread of means (ps)          9.94       8.33       7.16
+flat setup, func, overall (ps)                -8.49      n/m        +155.35
+flat setup, func, through slice pins (ps)     -8.49      n/m        +278.05
+flat hold, func, overall (ps)                 +37.04     n/m        +11.58
+flat hold, func, through slice pins (ps)      +146.88    n/m        +58.57
+flat setup, shift, overall (ps)               +314.51    n/m        +514.54
+flat hold, shift, overall (ps)                +37.04     n/m        +13.42
+slice shift power (mW, 38.00 in stores)       43.27
+top shift power (mW, slices as macros)        190.70
 shift drop, slice, VDD (% of 0.63 V)          0.12
 shift drop, slice, VSS (% of 0.63 V)          0.13
-shift drop, top, VDD (% of 0.63 V)            0.76
-shift drop, top, VSS (% of 0.63 V)            0.77
+shift drop, top at the bumps, VDD (%)         0.67
+shift drop, top at the bumps, VSS (%)         0.67
 ============================================  =========  =========  =========
 
 n/m: not measured; the flat check times setup and hold at SS and FF
-only, and the boundary clock check also at TT. The same sessions with
-the slice timing models in place of the slices' netlists read the
-overall func setup at SS 0.36 ps lower (+7.24 ps) and the hold at FF
-0.45 ps higher (+14.34 ps), so the models agree with the flat
-analysis to within half a picosecond on the worst paths.
+only, and the boundary clock check also at TT.
 
 10 Open items
 =============
 
-The items below are open in release 1.0. The first two are listed in
-signoff/pending with their figures, and ``make signoff`` reports them as
-PENDING. The mutant survivors are those of the notes of the idm_top
-testbench (tb/README.rst, section 5), which no bench run shows and no
-proof covers. The equivalence checker found each of them to reach its
-module's ports or a store's pins, so the reasoning that no port of the
-block can show them stands unproved.
+The items below are open in release 1.1. The slice's utilization is
+listed in signoff/pending with its figure, and ``make signoff`` reports
+it as PENDING. The flat timing miss is not listed there: ``make
+signoff`` reports it as FAIL. The mutant survivors are those of the
+notes of the idm_top testbench (tb/README.rst, section 5), which no
+bench run shows and no proof covers. The equivalence checker found each
+of them to reach its module's ports or a store's pins, so the reasoning
+that no port of the block can show them stands unproved.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
-chain spread        13.8% (slice chains of 382 flops, top       within 5%        release run REL2
-                    chains of 442 to 443)
-slice utilization   60.4% routed                                62% +- 1 point   release run REL2
+flat timing         -8.49 ps setup, func, SS, on the load       0 ps             release run REL11
+                    input of u_slice3 (u_stage.pair1_data[162]
+                    to u_load.in_data[34]); -5.38 ps on a
+                    prior input of u_slice0
+slice utilization   60.8% routed                                62% +- 1 point   release run REL11
 mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a      sign-off of both levels in
-                    first cycle of a core reset), top14         proof each       release run REL2
+                    first cycle of a core reset), top14         proof each       release run REL11
                     (staging first-beat flag), top103
                     (backward burst read at step 1), top106
                     (forward write not waiting for the burst),
@@ -642,9 +656,10 @@ mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a     
                     its reset)
 ==================  ==========================================  ===============  ============================
 
-The top's mesh of run G1 meets its IR share with bumps every 40 um per
-rail (section 5, run record R13), but it is not in release 1.0, whose
-mesh needs bumps every 30 um per rail.
+The flat timing miss lies on slice inputs where the slices' timing
+models read 15 to 23 ps more slack than the flat view; the top's
+sign-off, which times the slices by their models, passes (run record
+R14). A wider setup margin at the top made it worse (run L5).
 
 The points below are not covered by any analysis of the block.
 

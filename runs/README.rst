@@ -19,45 +19,48 @@ Overflow of a routed run is the last global route's, in tracks. For the
 top's routed runs before REL2 it was given by the global route but not
 recorded, and their builds are gone, so it reads "n/r" (not recorded).
 
-====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
-Run   Commit   Level      Stage          WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
-====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
-R01   48f9642  both       synthesis      n/m       n/m       n/m    n/m       n/m  see record  r01_first_synthesis
-P1    48f9642  idm_slice  placement      -55.3     -9.98     n/m    0         n/m  8,289 um2   r02_slice_placement
-P1    48f9642  idm_top    placement      -371.0    -9.23     n/m    6,169     n/m  1,927 um2   r03_top_placement
-P2    07ace22  idm_slice  placement      -24.7     -0.42     n/m    0         n/m  8,698 um2   r02_slice_placement
-P2    fd3101c  idm_top    placement      -236      -1.14     n/m    3,319     n/m  1,971 um2   r03_top_placement
-P3    f0ec1c3  idm_slice  placement      +7.6      0         n/m    0         n/m  8,701 um2   r04_placement_closure
-P3    f0ec1c3  idm_top    placement      +45.8     0         n/m    382       n/m  1,781 um2   r04_placement_closure
-P4    72aef32  idm_slice  place, chains  +6.1      0         n/m    0         n/m  8,689 um2   r05_scan_stitching
-P4    72aef32  idm_top    place, chains  +50.1     0         n/m    227       n/m  1,819 um2   r05_scan_stitching
-F2    1edbb81  idm_slice  routed         0         0         0      0         0    10,030 um2  r06_routing_and_freeze
-F2    1edbb81  idm_top    routed         -305.5    -195.1    0      n/r       5    2,667 um2   r06_routing_and_freeze
-F5    b859c5b  idm_slice  routed         0         0         0      0         0    10,802 um2  r06_routing_and_freeze
-F5    b859c5b  idm_top    routed         -445.5    -264.4    -3.2   n/r       4    2,981 um2   r06_routing_and_freeze
-R07B  6a61462  idm_slice  routed         +14.6     0         +13.8  0         0    n/m         r07_flow_timing
-F6m   1b9610d  idm_top    routed         0         0         0      n/r       0    n/m         r08_top_routing
-T1    5d6cd6a  idm_top    routed         -274.2    -225.7    -8.5   n/r       0    3,962 um2   r10_top_closure
-T2    98e378f  idm_top    routed         -182.4    -51.9     0      n/r       0    n/m         r10_top_closure
-T3    395aa96  idm_slice  routed         0         0         0      0         0    9,500 um2   r10_top_closure
-T3    395aa96  idm_top    routed         0         0         0      n/r       2    3,839 um2   r10_top_closure
-T5    af1a611  idm_top    routed         0         0         0      n/r       0    n/m         r10_top_closure
-T6    d4e255b  idm_slice  routed         0         0         0      0         0    9,478 um2   r10_top_closure
-T6    d4e255b  idm_top    routed         0         0         0      n/r       0    3,621 um2   r10_top_closure
-T7    5dbe7ca  idm_top    routed         0         0         0      979       0    3,738 um2   r09_crosstalk
-REL2  c06cfb9  idm_slice  sign-off       +21.8     0         +13.6  0         0    9,339 um2   r11_release
-REL2  c06cfb9  idm_top    sign-off       +4.6      0         +11.8  979       0    3,452 um2   r11_release
-PT1   d61958d  idm_top    placement      +165.8    0         n/m    n/m       n/m  n/m         r14_chain_balance
-L1    d61958d  idm_slice  routed         -0.4      -0.0      0      n/r       0    9,374 um2   r14_chain_balance
-L1    d61958d  idm_top    routed         0         0         0      n/r       0    3,499 um2   r14_chain_balance
-L2    22671f9  idm_slice  routed         0         0         0      23        0    9,501 um2   r14_chain_balance
-L2    22671f9  idm_top    routed         0         0         0      1,058     0    3,423 um2   r14_chain_balance
-L3    3b5c33c  idm_slice  routed         0         0         0      15        0    9,616 um2   r14_chain_balance
-L3    3b5c33c  idm_top    routed         0         0         0      718       0    3,290 um2   r14_chain_balance
-G1    9bb83fc  idm_top    routed         0         0         0      971       0    3,580 um2   r13_top_grid
-G1    9bb83fc  idm_top    sign-off       +12.6     n/m       +13.0  971       0    n/m         r13_top_grid
-L4    9bb83fc  idm_top    routed         0         0         0      499       0    3,333 um2   r13_top_grid
-====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
+=====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
+Run    Commit   Level      Stage          WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
+=====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
+R01    48f9642  both       synthesis      n/m       n/m       n/m    n/m       n/m  see record  r01_first_synthesis
+P1     48f9642  idm_slice  placement      -55.3     -9.98     n/m    0         n/m  8,289 um2   r02_slice_placement
+P1     48f9642  idm_top    placement      -371.0    -9.23     n/m    6,169     n/m  1,927 um2   r03_top_placement
+P2     07ace22  idm_slice  placement      -24.7     -0.42     n/m    0         n/m  8,698 um2   r02_slice_placement
+P2     fd3101c  idm_top    placement      -236      -1.14     n/m    3,319     n/m  1,971 um2   r03_top_placement
+P3     f0ec1c3  idm_slice  placement      +7.6      0         n/m    0         n/m  8,701 um2   r04_placement_closure
+P3     f0ec1c3  idm_top    placement      +45.8     0         n/m    382       n/m  1,781 um2   r04_placement_closure
+P4     72aef32  idm_slice  place, chains  +6.1      0         n/m    0         n/m  8,689 um2   r05_scan_stitching
+P4     72aef32  idm_top    place, chains  +50.1     0         n/m    227       n/m  1,819 um2   r05_scan_stitching
+F2     1edbb81  idm_slice  routed         0         0         0      0         0    10,030 um2  r06_routing_and_freeze
+F2     1edbb81  idm_top    routed         -305.5    -195.1    0      n/r       5    2,667 um2   r06_routing_and_freeze
+F5     b859c5b  idm_slice  routed         0         0         0      0         0    10,802 um2  r06_routing_and_freeze
+F5     b859c5b  idm_top    routed         -445.5    -264.4    -3.2   n/r       4    2,981 um2   r06_routing_and_freeze
+R07B   6a61462  idm_slice  routed         +14.6     0         +13.8  0         0    n/m         r07_flow_timing
+F6m    1b9610d  idm_top    routed         0         0         0      n/r       0    n/m         r08_top_routing
+T1     5d6cd6a  idm_top    routed         -274.2    -225.7    -8.5   n/r       0    3,962 um2   r10_top_closure
+T2     98e378f  idm_top    routed         -182.4    -51.9     0      n/r       0    n/m         r10_top_closure
+T3     395aa96  idm_slice  routed         0         0         0      0         0    9,500 um2   r10_top_closure
+T3     395aa96  idm_top    routed         0         0         0      n/r       2    3,839 um2   r10_top_closure
+T5     af1a611  idm_top    routed         0         0         0      n/r       0    n/m         r10_top_closure
+T6     d4e255b  idm_slice  routed         0         0         0      0         0    9,478 um2   r10_top_closure
+T6     d4e255b  idm_top    routed         0         0         0      n/r       0    3,621 um2   r10_top_closure
+T7     5dbe7ca  idm_top    routed         0         0         0      979       0    3,738 um2   r09_crosstalk
+REL2   c06cfb9  idm_slice  sign-off       +21.8     0         +13.6  0         0    9,339 um2   r11_release
+REL2   c06cfb9  idm_top    sign-off       +4.6      0         +11.8  979       0    3,452 um2   r11_release
+PT1    d61958d  idm_top    placement      +165.8    0         n/m    n/m       n/m  n/m         r14_chain_balance
+L1     d61958d  idm_slice  routed         -0.4      -0.0      0      n/r       0    9,374 um2   r14_chain_balance
+L1     d61958d  idm_top    routed         0         0         0      n/r       0    3,499 um2   r14_chain_balance
+L2     22671f9  idm_slice  routed         0         0         0      23        0    9,501 um2   r14_chain_balance
+L2     22671f9  idm_top    routed         0         0         0      1,058     0    3,423 um2   r14_chain_balance
+L3     3b5c33c  idm_slice  routed         0         0         0      15        0    9,616 um2   r14_chain_balance
+L3     3b5c33c  idm_top    routed         0         0         0      718       0    3,290 um2   r14_chain_balance
+G1     9bb83fc  idm_top    routed         0         0         0      971       0    3,580 um2   r13_top_grid
+G1     9bb83fc  idm_top    sign-off       +12.6     n/m       +13.0  971       0    n/m         r13_top_grid
+L4     9bb83fc  idm_top    routed         0         0         0      499       0    3,333 um2   r13_top_grid
+REL11  9bb83fc  idm_slice  sign-off       +4.0      0         +11.3  15        0    9,477 um2   r15_release
+REL11  9bb83fc  idm_top    sign-off       +6.1      0         +8.0   499       0    3,047 um2   r15_release
+L5     9bb83fc  idm_top    routed         -17.7     n/m       n/m    n/m       0    3,355 um2   r14_chain_balance
+=====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
 placement. The release layout's last global route left 979 tracks of
@@ -81,6 +84,9 @@ no layout run and has no row. PT1 to L3 are the layouts of release 1.1's
 chain balance (run record R14): PT1's WNS is the worst slack at the
 slices' prior pins against the slice model, at placement. G1 is the top with the mesh of
 run record R13 on the release RTL, routed on the release slice, and L4
-the same mesh with release 1.1's RTL on L3's slice; its sign-off row comes from
+the same mesh with release 1.1's RTL on L3's slice. REL11 is the
+release run of 1.1 (run record R15), whose layouts are L3's and L4's. L5
+is a trial of a wider setup margin at the top, not committed; its WNS is
+the flat timing check's at SS; its sign-off row comes from
 the sign-off command's timing, ir and drc items alone (``--only``).
 R13's run G0 is REL2's layout judged at the bumps, and has no row.

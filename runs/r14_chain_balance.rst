@@ -86,6 +86,42 @@ The prior path keeps little margin on either side of the boundary,
 because the split only divides one path of about 690 ps: the flat view's
 +23 ps is all there is to share.
 
+Flat timing in release run REL11
+================================
+
+REL11 rebuilt L3's slice and the top with run record R13's mesh (run L4),
+and ``make check-flat-timing`` then missed by 8.49 ps at SS in mode func,
+where L2 had met. Its worst paths are inputs of the slices:
+
+====================================================================  ===========  ===========
+Path (flat view, func, SS)                                            Flat (ps)    Models (ps)
+====================================================================  ===========  ===========
+u_stage.pair1_data[162] to u_slice3/u_load.in_data[34]                -8.49        +12.51
+u_pri_split.in_data[105] to u_slice0/u_soft.in_data[105]              -5.38        n/r
+u_pri_split.in_data[366] to u_slice2/u_soft.in_data[110]              +7.68        n/r
+====================================================================  ===========  ===========
+
+The same check with the slices' timing models in place of their
+netlists met (+4.86 ps overall, +12.51 ps at the boundary), and so did
+the top's sign-off, which times the slices by their models (+6.1 ps). On
+the slices' load and prior inputs the flat view reads 15 to 23 ps less
+than the models give; in L2 the load path read +31.35 ps through the
+models and +7.98 ps flat. The models are written from each corner's own
+session with no driving cell, as the sign-off notes ask, and agreed
+within half a picosecond on release 1.0's worst paths, which were LLR
+outputs; on these inputs they do not, and the cause was not found in
+this release. The mesh of R13 moved the top's placement and routing, and
+took the load path's flat margin from +8 ps to below zero.
+
+One attempt was made on the top alone (run L5, not committed): a setup
+margin of 20 ps in place of 5 for the top's repairs. The repairs did not
+reach it on these wire-bound paths (+5.40 ps through the models), and
+the flat view read -17.65 ps, worse than REL11, so the change was
+dropped. The next step is on the slice's side: hold u_load's input
+register at its pins as idm_soft's now is, which shortens the path
+inside the slice that the flat view sees, and find why the models read
+these inputs optimistically.
+
 Chains
 ======
 
