@@ -84,61 +84,66 @@ extraction refuses has no SPEF, and the hand-off then fails on that file.
 The chain order (section 7) and the behavioural models of the macros
 (sim/) are not in the folder.
 
-In release 1.0 the folder was built by run REL3 (a clean checkout of
-commit 62a5234) and holds 70 files, whose manifest is committed as
-runs/handoff_manifest.txt. The views of the block are listed below with
-their sizes; the restricted libraries take the other 52 files.
+In release 1.1 the folder was built by release run REL11 (a clean
+checkout of commit 9bb83fc) and holds 70 files, 558.2 MB, whose manifest
+is committed as runs/handoff_manifest.txt. The views of the block are
+listed below with their sizes; the restricted libraries take the other
+52 files.
 
 =======================  =============  ===========================================
 File                     Size (bytes)   Note
 =======================  =============  ===========================================
-``idm_top.gds``          213,138,628    slices and cells merged in
-``idm_top.lef``          11,249,789
-``idm_top_SS.lib``       4,405,686
-``idm_top_TT.lib``       4,390,160
-``idm_top_FF.lib``       4,407,218
-``idm_top.v``            2,820,416
-``idm_top.spef``         71,465,515     every corner
-``idm_top_func.sdc``     740,095
-``idm_top_shift.sdc``    734,196
-``idm_slice.gds``        111,773,104
-``idm_slice.lef``        2,448,502
-``idm_slice_SS.lib``     1,323,111
-``idm_slice_TT.lib``     1,337,487
-``idm_slice_FF.lib``     1,326,815
-``idm_slice.v``          7,910,136
-``idm_slice.spef``       72,585,558     every corner
+``idm_top.gds``          212,776,782    slices and cells merged in
+``idm_top.lef``          11,466,369
+``idm_top_SS.lib``       4,442,206
+``idm_top_TT.lib``       4,410,236
+``idm_top_FF.lib``       4,450,016
+``idm_top.v``            2,522,879
+``idm_top.spef``         67,635,506     every corner
+``idm_top_func.sdc``     721,037
+``idm_top_shift.sdc``    711,636
+``idm_slice.gds``        112,484,094
+``idm_slice.lef``        2,526,083
+``idm_slice_SS.lib``     1,347,254
+``idm_slice_TT.lib``     1,356,591
+``idm_slice_FF.lib``     1,339,563
+``idm_slice.v``          8,059,860
+``idm_slice.spef``       73,330,946     every corner
 ``cell_list.py``         20,808
-``model_compare.txt``    7,115
+``model_compare.txt``    7,166
 =======================  =============  ===========================================
 
 2.2 Models against the layout
 -----------------------------
 
-``model_compare.txt`` of run REL3 (committed as runs/model_compare.txt)
-compares each model with its own level, routed netlist and SPEF, at its
-ports. The largest difference at each corner is listed below, model
-minus level, in ps. A positive input figure or a negative early
-clock-to-output figure means that the model is the more pessimistic.
+``model_compare.txt`` of release run REL11 (committed as
+runs/model_compare.txt) compares each model with its own level, routed
+netlist and SPEF, at its ports. The largest difference at each corner is
+listed below, model minus level, in ps. A positive input figure or a
+negative early clock-to-output figure means that the model is the more
+pessimistic.
 
 =====  ======  ===========================================  ===========================================
 Level  Corner  Largest difference                           Where
 =====  ======  ===========================================  ===========================================
-slice  SS      -1.05 (clock to output, early)               llr_data[118]
-slice  TT      -0.88 (clock to output, early)               llr_data[118]
-slice  FF      -0.61 (clock to output, late and early)      llr_seq[2], llr_data[112]
-top    SS      +10.49 (input setup)                         apb_pwdata[5], pclk
-top    TT      +5.66 (input setup)                          apb_pwdata[5], pclk
-top    FF      +3.40 (clock to output, early)               llr_data[327]
+slice  SS      -0.92 (clock to output, early)               llr_data[71]
+slice  TT      -0.77 (clock to output, early)               llr_data[71]
+slice  FF      -0.60 (clock to output, early)               llr_data[129]
+top    SS      -7.92 (clock to output, early)               llr_tag[1]
+top    TT      -5.58 (clock to output, early)               llr_pass[1]
+top    FF      -5.44 (clock to output, early)               llr_pass[1]
 =====  ======  ===========================================  ===========================================
 
-The largest difference of all is 10.49 ps, on the top's SS model, which
-asks more setup of apb_pwdata[5] than the routed top does. The top's
-worst early clock-to-output difference, -8.03 ps at SS on
-llr_data[459], also errs toward the pessimistic side. Every figure of
-the table is an estimate: the slices' models and both levels' paths to
-and from the stores rest on the SRAM macros' typical-only views
-(section 2.3).
+The largest difference of all is 7.92 ps, on the top's SS model, whose
+early clock-to-output of llr_tag[1] is shorter than the routed top's,
+which errs toward the pessimistic side for hold at the chip. The top's
+largest input difference, +4.52 ps at SS on apb_pwdata[6], also errs
+toward the pessimistic side. The slice's models agree with the slice
+alone within a picosecond, but inside the top the flat view reads 15 to
+23 ps less slack than the models on some of the slices' load and prior
+inputs (section 10). Every figure of the table is an estimate: the
+slices' models and both levels' paths to and from the stores rest on the
+SRAM macros' typical-only views (section 2.3).
 
 2.3 Estimates
 -------------

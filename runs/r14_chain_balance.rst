@@ -110,7 +110,10 @@ models and +7.98 ps flat. The models are written from each corner's own
 session with no driving cell, as the sign-off notes ask, and agreed
 within half a picosecond on release 1.0's worst paths, which were LLR
 outputs; on these inputs they do not, and the cause was not found in
-this release. The mesh of R13 moved the top's placement and routing, and
+this release. The hand-off's comparison of REL11 shows each slice model
+within 0.92 ps of the slice alone, so the gap comes from the context at
+the pins (the top's driver, wire and slew), which the models do not
+reproduce there. The mesh of R13 moved the top's placement and routing, and
 took the load path's flat margin from +8 ps to below zero.
 
 One attempt was made on the top alone (run L5, not committed): a setup

@@ -93,7 +93,15 @@ the checks' reports.
 4 Hand-off
 ==========
 
-{HANDOFF}
+``make handoff RUN=REL11`` passed: 70 files, 558.2 MB
+(runs/handoff_manifest.txt), every view present, none empty or older
+than its database, and the model comparison passed on all six pairs
+(runs/model_compare.txt). The slice's models agree with the slice within
+0.92 ps at every corner, and the top's within 7.92 ps (early clock to
+output of llr_tag[1] at SS, model pessimistic). ``make compliance
+RUN=REL11`` wrote both levels' pages (SLVT 10.2% and 16.1% of the
+instances, no off-list instance), and ``make images`` the pictures of
+both routed levels.
 
 5 Not run or not met
 ====================
@@ -103,5 +111,12 @@ the checks' reports.
 - The drc item runs the kit's deck on the windows that the sign-off
   command samples, not on the whole die.
 - CI (.ci/run on a clean clone, empty HOME) passed on commit 9bb83fc in
-  1,937 s, while REL11's sign-off ran beside it; later commits change
-  records and documents only.
+  1,937 s, while REL11's sign-off ran beside it. The later commits change
+  records, documents and the summary script only.
+- The flat timing and crosstalk checks fail (section 3). Neither was run
+  on the layouts L4 and G1 before the release run; the flat check had
+  met on L2, before the top's new mesh. The seven M7 wires over the
+  south slices lie where the top's last global route still had overflow
+  to place (499 tracks, with the slices' M6 and M7 closed to it by a
+  capacity of zero, not by an obstruction), which is the likely way they
+  got there; it was not confirmed.
