@@ -60,6 +60,7 @@ L4     9bb83fc  idm_top    routed         0         0         0      499       0
 REL11  9bb83fc  idm_slice  sign-off       +4.0      0         +11.3  15        0    9,477 um2   r15_release
 REL11  9bb83fc  idm_top    sign-off       +6.1      0         +8.0   499       0    3,047 um2   r15_release
 L5     9bb83fc  idm_top    routed         -17.7     n/m       n/m    n/m       0    3,355 um2   r14_chain_balance
+OBS    3818f7e  idm_top    routed         0         0         0      n/m       272  n/m         r15_release
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -87,6 +88,7 @@ run record R13 on the release RTL, routed on the release slice, and L4
 the same mesh with release 1.1's RTL on L3's slice. REL11 is the
 release run of 1.1 (run record R15), whose layouts are L3's and L4's. L5
 is a trial of a wider setup margin at the top, not committed; its WNS is
-the flat timing check's at SS; its sign-off row comes from
+the flat timing check's at SS. OBS is a trial of routing obstructions
+over the slices at the top, not committed (run record R15); its sign-off row comes from
 the sign-off command's timing, ir and drc items alone (``--only``).
 R13's run G0 is REL2's layout judged at the bumps, and has no row.

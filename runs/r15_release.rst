@@ -119,4 +119,11 @@ both routed levels.
   south slices lie where the top's last global route still had overflow
   to place (499 tracks, with the slices' M6 and M7 closed to it by a
   capacity of zero, not by an obstruction), which is the likely way they
-  got there; it was not confirmed.
+  got there; it was not confirmed. One attempt (run OBS, not committed)
+  added routing obstructions on M6 and M7 over each slice, 1 um inside
+  its edges, to the top's route stage: the router then marked 272 shorts
+  between the obstructions and the mesh's M7 straps over the slices
+  (``violation type: Short``, ``net:VDD obstruction``), so it was
+  dropped. Keeping the top's signals off M7 over the slices needs a
+  blockage that leaves the straps out, or a layer range for the nets
+  that cross there.
