@@ -60,9 +60,13 @@ macros (fakeram) have an abstract and a typical Liberty view only, so the
 GDS holds no layout for them. The abstract of the top closes M1 to M7
 over the whole outline (flow/abstract.tcl). The timing models are written
 from the routed level with propagated clocks, so the clock insertion from
-the clk pin to the registers is part of their arcs. scan_en is left free
-when they are written, so its arcs stay in the models for the chip's scan
-timing.
+the clk pin to the registers is part of their arcs. They are written
+with the level's own derates (5% on cells and wires, 10% on the SRAM
+macros), which reach only their setup and hold arcs, so those arcs hold the variation of the paths inside the
+level. Their clock-to-output arcs carry none. The chip therefore derates
+the models' cell delays as those of any cell, and puts no check derate
+on them. scan_en is left free when they are written, so its arcs stay
+in the models for the chip's scan timing.
 
 The netlists, SPEF files and restricted libraries together allow a flat
 analysis, as the flat timing check of section 9 makes it. Each level has

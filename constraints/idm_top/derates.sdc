@@ -14,6 +14,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # The slices take the derate above and nothing more. Their views exist
-# at every corner, so the typical-only 10% does not apply. The timing
-# model is written without the slice's own derates, and the global
-# derate reaches the views' delay arcs, so the variation counts once.
+# at every corner, so the typical-only 10% does not apply. Each timing
+# model is written with the slice's own derates, which reach only its
+# setup and hold arcs. Its delay arcs carry none and take the global
+# derate here, so the variation counts once on either kind.

@@ -12,7 +12,12 @@ set_propagated_clock [all_clocks]
 
 # No input driver is set, because the timing model would count the
 # driver of the clock port into every arc. Scan enable is left free so
-# that its arcs stay in the view for the chip's scan timing. Port delays,
-# derates and crossings are left out, since the model ignores them.
+# that its arcs stay in the view for the chip's scan timing. Port delays
+# and crossings are left out, since the model ignores them.
 
 source $constraint_dir/load.sdc
+
+# The derates reach only the model's setup and hold arcs, which then hold
+# the variation of the top's own data and clock paths. The delay arcs
+# carry none and take the chip's derate.
+source $constraint_dir/derates.sdc
