@@ -16,7 +16,10 @@ top level (``idm_top``) with its four hardened slices (``u_slice0`` to
 routed on M1 to M7, and M8 and M9 carry the block's supply mesh, whose
 pins are the M9 straps. The symbol port is on the west edge, the prior
 and LLR ports are on the east edge, and APB, clocks, resets and scan are
-on the south edge (interface, section 1).
+on the south edge (interface, section 1). No south pin lies under a
+slice: APB, pclk, resets and most scan ports are under the west column,
+clk and the east slices' scan ports at the foot of the vertical channel
+and under the east column (specification, section 12).
 
 2 Views
 =======

@@ -631,6 +631,17 @@ M6 and M7 over the slices. M8 and M9 carry the top's power mesh.
 The static drop limit of 3% is shared as 2.5% for the top and 0.5% inside
 a slice.
 
+The top reaches a pin under a slice only over the slice, so the south
+pins stand under the columns and the vertical channel. APB, pclk,
+presetn, rst_n, scan_en and the scan ports of the top's chains and of the
+west slices lie under the west column, 2 to 58 um from the west corner.
+The east slices' scan ports lie at the foot of the vertical channel
+(248.3 to 258 um) and under the east column (446.8 to 460.8 um), each at
+the foot nearer its slice pin. A slice's scan inputs sit at the ends of
+its control edge and its scan outputs in the middle, and the horizontal
+channel east of the vertical one is the block's most crowded region, so
+the east slices' outputs are split between the two feet.
+
 The clock enters on the south edge at the vertical channel, rises to the
 block centre and branches along the horizontal channel to each slice's
 clock pin in the middle of its control edge. The top's tree reaches the

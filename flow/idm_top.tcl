@@ -80,11 +80,20 @@ set pin_sides {
   south  {apb_* scan_* clk rst_n pclk presetn}
 }
 
-# Each lane's pins face the slice pins of its lane on the east edge, so
-# the lanes of the west slices cross the east slices straight. The prior
-# and LLR controls sit at the mouth of the horizontal channel, midway
-# between the LLR lanes that llr_ready selects. Positions are in um from
-# the south end.
+# Each lane's pins face the slice pins of its lane on the east edge. The
+# west slices' lanes reach them through the horizontal channel, since the
+# top routes no signal over a slice. The prior and LLR controls sit at
+# the mouth of the horizontal channel, midway between the LLR lanes that
+# llr_ready selects. Positions are in um from the south or west end.
+#
+# A south pin under a slice is reached only over it, so the south pins
+# stand under the west column, at the foot of the vertical channel and
+# under the east column. A slice's scan inputs sit at both ends of its
+# control edge and its scan outputs in the middle, and the horizontal
+# channel east of the vertical one is nearly full with the west slices'
+# lanes. Each scan port of a slice therefore goes to the foot nearer its
+# slice pin, and the west slices' scan outputs take the emptier channel
+# to the west column.
 #   edge  from   to     ports
 set pin_stretches {
   east  294.0  394.0  {llr_data[0:319]}
@@ -92,6 +101,17 @@ set pin_stretches {
   east  175.0  221.0  {pri_valid pri_ready pri_sof pri_tag* llr_valid llr_ready llr_sof llr_tag* llr_pass*}
   east  100.0  175.0  {pri_data[256:511]}
   east    2.0  100.0  {llr_data[320:639]}
+  south   2.0   58.0  {apb_* pclk presetn rst_n scan_en scan_in[0:13] scan_in[18:31] scan_out[0:31]
+                        scan_in[56:61] scan_in[66:79] scan_out[56:79]}
+  south 248.3  258.0  {scan_in[14:17] scan_in[62:65]
+                        scan_in[32:37] scan_in[42:55] scan_out[32:35] scan_out[41:43] scan_out[48:48]
+                        scan_out[50:51] scan_out[54:54]
+                        scan_in[80:85] scan_in[90:103] scan_out[80:83] scan_out[89:91] scan_out[96:96]
+                        scan_out[98:99] scan_out[102:102]}
+  south 446.8  460.8  {scan_in[38:41] scan_out[36:40] scan_out[44:47] scan_out[49:49] scan_out[52:53]
+                        scan_out[55:55]
+                        scan_in[86:89] scan_out[84:88] scan_out[92:95] scan_out[97:97] scan_out[100:101]
+                        scan_out[103:103]}
 }
 
 # The clock enters at the foot of the vertical channel.
@@ -224,6 +244,11 @@ set clock_max_skew        25
 set setup_margin          5
 set flow_max_transition   300
 set hold_margin           12
+
+# The repair on routed wires times by a quick extraction, which read a
+# prior lane to a west slice 40 ps better than the full one (run M3).
+# The top therefore repairs setup once more on the full extraction.
+set late_setup_repair     1
 
 # ------------------------------------------------------------------
 # Routing and fill

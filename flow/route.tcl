@@ -76,9 +76,10 @@ detailed_route \
   -verbose 1
 flow_hook routed
 
-# Slew and hold once more on extracted wires, with the port budgets taken
-# from the mean clock arrival of the routed tree. The repair on extracted
-# wires left input ports some 30 ps short of hold at sign-off. Changed
+# Slew and hold, and setup where the level asks for it, once more on
+# extracted wires, with the port budgets taken from the mean clock
+# arrival of the routed tree. The repair on extracted wires left input
+# ports some 30 ps short of hold at sign-off. Changed
 # nets lose their wires and are routed again; where the level asks for
 # it, the repairs run inside an incremental global route, so that the
 # nets they add get global routes before the router wires them.
@@ -90,6 +91,9 @@ if {$late_global_route} {
 }
 repair_scan_enable
 repair_design
+if {[info exists late_setup_repair] && $late_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 if {$late_global_route} {
   global_route -end_incremental
