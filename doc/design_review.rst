@@ -26,7 +26,8 @@ after the layout could be extracted. Findings 22 to 28 come from a
 reading of the specification change for release 1.1, which first moved
 each slice's prior lane register into the slice to balance the scan
 chains. They were answered in the specification before the RTL was
-changed.
+changed. Findings 29 and 30 come from the two project checks that
+release run REL11 missed, and were answered in release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,8 @@ changed.
      - run PT1 (runs/r14_chain_balance.rst), the flat timing check and
        sign-off of release 1.1. Sign-off passed; the flat check of
        release run REL11 missed by 5.38 ps on a prior input of
-       u_slice0 (and by 8.49 ps on a load input), which stays open.
+       u_slice0 (and by 8.49 ps on a load input), which finding 29
+       explains. The flat check of release 1.1.1 meets.
    * - 23
      - A lane register moved into the slice would stand right ahead of
        idm_soft's input register, with no logic between. It would serve
@@ -324,3 +326,26 @@ changed.
      - Reopened and covered by the slice pin arrival in PT1 and by flat
        timing through the slice pins.
      - run PT1 and the flat timing check of release 1.1.
+   * - 29
+     - The slice's timing models were written without the slice's
+       derates. Their setup and hold arcs then held none of the
+       variation of the slice's own data and clock paths (5% of about
+       480 ps), and the top's derate reaches only delay arcs. The top's
+       flow and sign-off read the slice inputs up to 24 ps too well:
+       release run REL11 missed flat timing by 8.49 ps on a load input
+       that the models met by 12.51 ps.
+     - high
+     - Each level's views are written with its derates, which reach only
+       the check arcs. The integration notes say that the chip derates
+       the models' delays and puts no check derate on them.
+     - the model and flat rows of the flat timing check: run M2 within
+       0.49 ps for setup and 0.16 ps for hold (runs/r16_flat_closure.rst).
+   * - 30
+     - The pin placer spread the south pins over the whole south edge.
+       A pin under a south slice can be reached only over the slice, and
+       in REL11 seven such wires ran on M7 over u_slice2 and u_slice3.
+     - medium
+     - The south pins stand under the columns and at the foot of the
+       vertical channel, each east-slice scan port at the foot nearer its
+       slice pin (specification, section 12).
+     - the crosstalk check's top_wires section: runs M2 and REL12.

@@ -61,6 +61,10 @@ REL11  9bb83fc  idm_slice  sign-off       +4.0      0         +11.3  15        0
 REL11  9bb83fc  idm_top    sign-off       +6.1      0         +8.0   499       0    3,047 um2   r15_release
 L5     9bb83fc  idm_top    routed         -17.7     n/m       n/m    n/m       0    3,355 um2   r14_chain_balance
 OBS    3818f7e  idm_top    routed         0         0         0      n/m       272  n/m         r15_release
+M1     3ac1c8d  idm_top    global route   n/m       n/m       n/m    4,313     n/m  n/m         r16_flat_closure
+M2     3ac1c8d  idm_top    routed         -16.6     -0.02     0      884       0    3,436 um2   r16_flat_closure
+M3     3ac1c8d  idm_top    routed         -14.8     -0.02     0      884       0    n/r         r16_flat_closure
+M4     4ff4082  idm_top    routed         0         0         0      884       0    3,432 um2   r16_flat_closure
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -91,4 +95,8 @@ is a trial of a wider setup margin at the top, not committed; its WNS is
 the flat timing check's at SS. OBS is a trial of routing obstructions
 over the slices at the top, not committed (run record R15); its sign-off row comes from
 the sign-off command's timing, ir and drc items alone (``--only``).
-R13's run G0 is REL2's layout judged at the bumps, and has no row.
+R13's run G0 is REL2's layout judged at the bumps, and has no row. M1 to
+M4 rebuilt REL11's top on its slice with the slice's views written
+anew (run record R16). M1 to M3 ran working copies on the commit given,
+with pin and repair settings that were changed before M4; M1 was
+stopped after its first global route, whose overflow it gives.
