@@ -91,8 +91,8 @@ extraction refuses has no SPEF, and the hand-off then fails on that file.
 The chain order (section 7) and the behavioural models of the macros
 (sim/) are not in the folder.
 
-In release 1.1 the folder was built by release run REL11 (a clean
-checkout of commit 9bb83fc) and holds 70 files, 558.2 MB, whose manifest
+In release 1.1.1 the folder was built by release run REL12 (a clean
+checkout of commit 4ff4082) and holds 70 files, 560.5 MB, whose manifest
 is committed as runs/handoff_manifest.txt. The views of the block are
 listed below with their sizes; the restricted libraries take the other
 52 files.
@@ -100,57 +100,57 @@ listed below with their sizes; the restricted libraries take the other
 =======================  =============  ===========================================
 File                     Size (bytes)   Note
 =======================  =============  ===========================================
-``idm_top.gds``          212,776,782    slices and cells merged in
-``idm_top.lef``          11,466,369
-``idm_top_SS.lib``       4,442,206
-``idm_top_TT.lib``       4,410,236
-``idm_top_FF.lib``       4,450,016
-``idm_top.v``            2,522,879
-``idm_top.spef``         67,635,506     every corner
-``idm_top_func.sdc``     721,037
-``idm_top_shift.sdc``    711,636
+``idm_top.gds``          214,353,012    slices and cells merged in
+``idm_top.lef``          11,455,746
+``idm_top_SS.lib``       4,406,099
+``idm_top_TT.lib``       4,357,801
+``idm_top_FF.lib``       4,409,135
+``idm_top.v``            2,620,822
+``idm_top.spef``         68,286,502     every corner
+``idm_top_func.sdc``     738,839
+``idm_top_shift.sdc``    726,174
 ``idm_slice.gds``        112,484,094
 ``idm_slice.lef``        2,526,083
-``idm_slice_SS.lib``     1,347,254
-``idm_slice_TT.lib``     1,356,591
-``idm_slice_FF.lib``     1,339,563
+``idm_slice_SS.lib``     1,342,927
+``idm_slice_TT.lib``     1,355,020
+``idm_slice_FF.lib``     1,345,983
 ``idm_slice.v``          8,059,860
 ``idm_slice.spef``       73,330,946     every corner
 ``cell_list.py``         20,808
-``model_compare.txt``    7,166
+``model_compare.txt``    7,142
 =======================  =============  ===========================================
 
 2.2 Models against the layout
 -----------------------------
 
-``model_compare.txt`` of release run REL11 (committed as
+``model_compare.txt`` of release run REL12 (committed as
 runs/model_compare.txt) compares each model with its own level, routed
-netlist and SPEF, at its ports. The largest difference at each corner is
-listed below, model minus level, in ps. A positive input figure or a
-negative early clock-to-output figure means that the model is the more
-pessimistic.
+netlist and SPEF, at its ports, both timed with the level's derates.
+The largest difference at each corner is listed below, model minus
+level, in ps. A positive input figure or a negative early
+clock-to-output figure means that the model is the more pessimistic.
 
 =====  ======  ===========================================  ===========================================
 Level  Corner  Largest difference                           Where
 =====  ======  ===========================================  ===========================================
-slice  SS      -0.92 (clock to output, early)               llr_data[71]
-slice  TT      -0.77 (clock to output, early)               llr_data[71]
-slice  FF      -0.60 (clock to output, early)               llr_data[129]
-top    SS      -7.92 (clock to output, early)               llr_tag[1]
-top    TT      -5.58 (clock to output, early)               llr_pass[1]
-top    FF      -5.44 (clock to output, early)               llr_pass[1]
+slice  SS      -0.88 (clock to output, early)               llr_data[71]
+slice  TT      -0.74 (clock to output, early)               llr_data[71]
+slice  FF      -0.59 (clock to output, late)                llr_data[139]
+top    SS      -10.47 (clock to output, early)              llr_tag[1]
+top    TT      -7.71 (clock to output, early)               llr_tag[1]
+top    FF      +4.96 (input setup)                          apb_pwdata[0]
 =====  ======  ===========================================  ===========================================
 
-The largest difference of all is 7.92 ps, on the top's SS model, whose
+The largest difference of all is 10.47 ps, on the top's SS model, whose
 early clock-to-output of llr_tag[1] is shorter than the routed top's,
 which errs toward the pessimistic side for hold at the chip. The top's
-largest input difference, +4.52 ps at SS on apb_pwdata[6], also errs
+largest input difference, +9.02 ps at SS on apb_pwdata[0], also errs
 toward the pessimistic side. The slice's models agree with the slice
-alone within a picosecond, but inside the top the flat view reads 15 to
-23 ps less slack than the models on some of the slices' load and prior
-inputs (section 10). Every figure of the table is an estimate: the
-slices' models and both levels' paths to and from the stores rest on the
-SRAM macros' typical-only views (section 2.3).
+alone within a picosecond, and inside the top the flat timing check
+reads the same worst slacks through the models as through the slices'
+netlists within 0.6 ps (section 9.5). Every figure of the table is an
+estimate: the slices' models and both levels' paths to and from the
+stores rest on the SRAM macros' typical-only views (section 2.3).
 
 2.3 Estimates
 -------------
@@ -197,13 +197,10 @@ Each step's exit status and log go to ``build/signoff/steps/``.
 that signoff/pending lists), FAIL or NOT RUN, and closes with a pass only
 when every step passed. ``make signoff`` also runs
 ``check-bump-sources`` after the layout, which compares the top's bump
-feed points with the routed top (section 5). In release run REL11 every
+feed points with the routed top (section 5). In release run REL12 every
 step passed but check-floorplan, PENDING for the listed utilization
-miss, and check-flat-timing and check-crosstalk, which failed (section
-10), so the summary closes with a fail (runs/make_signoff_summary.txt).
-The summary also read check-bump-sources as FAIL, for want of a rule for
-its log, although the step passed; the rule was added after the run
-(run record R15).
+miss (section 10), so the summary closes with a fail
+(runs/make_signoff_summary.txt).
 
 3 Clocks, resets and modes
 ==========================
@@ -240,8 +237,8 @@ the slice's control edge. The top's tree is built against the slice's
 insertion (specification, section 12). It reaches the slices' clock pins
 earlier than the top's own registers by the insertion that the slice's
 timing model gives, so that the registers on both sides of each slice
-boundary are clocked together. The slice's mean insertion in release run REL11 is
-269.7 ps at SS (section 9.5). The boundary clock check of section 9.2
+boundary are clocked together. The slice's mean insertion in release
+run REL12 is 269.7 ps at SS (section 9.5). The boundary clock check of section 9.2
 measures the result.
 
 3.3 Resets
@@ -269,7 +266,7 @@ sym_ready and pri_ready stay low until it has arrived. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of
-release run REL11 (runs/make_signoff_summary.txt, step gatesim-reset), with
+release run REL12 (runs/make_signoff_summary.txt, step gatesim-reset), with
 presetn released 38.4 ns after rst_n,
 sym_ready rose 93 clk cycles after the core's release, and no control
 output was unknown after reset. llr_data and scan_out may be unknown
@@ -370,25 +367,25 @@ M6     0.288  2.40      5.376      0.072     horizontal, top's rows only
 M5     0.12   2.58      5.40       0.30      vertical, top's rows only
 =====  =====  ========  =========  ========  ==============================
 
-The figures of release run REL11 are listed below. The release 1.0
+The figures of release run REL12 are listed below. The release 1.0
 mesh (M7 at 5.04 um, M8 and M9 at 10.08 um) read 2.74% on VDD with the
 same bumps and failed the top's share (run records R12 and R13).
 
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
 =====  =====  ==========================  ============  =======  ==============================
-top    func   typical corner, bumps       1.31% VDD     2.5%     sign-off ir item, release run
-              every 40 um per rail        (9.2 mV of             REL11
+top    func   typical corner, bumps       1.35% VDD     2.5%     sign-off ir item, release run
+              every 40 um per rail        (9.5 mV of             REL12
                                           0.7 V),
-                                          1.22% VSS
-top    shift  25% toggle, SS, slices as   0.67% VDD,    2.5%     ``make check-ir-shift``,
-              macros of 43.3 mW each,     0.67% VSS              release run REL11
+                                          1.23% VSS
+top    shift  25% toggle, SS, slices as   0.68% VDD,    2.5%     ``make check-ir-shift``,
+              macros of 43.3 mW each,     0.67% VSS              release run REL12
               bumps every 40 um
 slice  func   typical corner, M6 pins     0.45% VDD,    0.5%     sign-off ir item, release run
-              fed along their length      0.49% VSS              REL11
+              fed along their length      0.49% VSS              REL12
                                           (3.4 mV)
 slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
-                                          0.13% VSS              release run REL11
+                                          0.13% VSS              release run REL12
 top    func   release 1.0 mesh, bumps     2.74% VDD,    2.5%     sign-off ir item, run G0
               every 40 um per rail        2.25% VSS              (run record R13)
 =====  =====  ==========================  ============  =======  ==============================
@@ -423,14 +420,12 @@ reserved M6 tracks and any wire on M7 or above, on a slice shape on a
 reserved track, on a failed session and on a missing section (run
 record R09, section 6).
 
-In release run REL11 the top's global routing has no capacity on M6 and
-M7 over the slices, and no top wire lies off the reserved M6 tracks, but
-seven of the top's M7 wires run over the south slices, from the south
-edge to the horizontal channel (six over u_slice3 at x = 353.9 to 356.3
-um, one over u_slice2 at x = 157.2 um), and ``make check-crosstalk``
-fails on them (section 10). Release 1.0's layout had none, and its check
-passed. The same check shows why the tracks must stay empty. With a wire
-on every one of the 840 free reserved tracks of REL11's slice, the slice
+In release run REL12 the top's global routing has no capacity on M6 and
+M7 over the slices, no south pin lies under a slice (section 1), and no
+top wire lies over a slice, so ``make check-crosstalk`` passes. In
+release run REL11 seven wires from scan pins under the south slices ran
+on M7 over them, and the check failed (run record R16). The same check shows why the tracks must stay empty. With a wire
+on every one of the 840 free reserved tracks of REL12's slice, the slice
 would miss setup at SS in mode func by 90.4 ps on 614 endpoints (worst at
 the prior inputs, which now take 70% of the cycle from the top) and hold
 by up to 28.9 ps; that case is not judged while the top keeps off the
@@ -449,7 +444,7 @@ mesh, so no chip signal should be routed over the block.
 Scan is full, with clock gating, and the chip's decompressor sees 104
 chains. scan_en, scan_in and scan_out are never registered inside the
 block. scan_en is a buffer tree, timed in mode shift and held at 0 in
-mode func. The chains are listed below (stitch of release run REL11).
+mode func. The chains are listed below (stitch of release run REL12).
 
 =======  ======  ==========  ==================================  ====================
 Level    Chains  Length      Ports                               Clocks
@@ -487,7 +482,7 @@ hand-off folder does not hold.
 The chains shift at 100 MHz on both clocks, with the scan ports' budget
 of 4 ns (section 4). The IR drop in shift assumes that every input and
 register output toggles at 25% of the shift clocks (section 9.3). In
-release run REL11 the gate-level shift simulation passed through all 104
+release run REL12 the gate-level shift simulation passed through all 104
 chains (runs/make_signoff_summary.txt, step gatesim-scan). The chains are inserted in the layout, so the
 equivalence proofs of the routed netlists hold scan_en at 0 and leave
 the chains out. The shift simulation alone covers them.
@@ -605,34 +600,34 @@ shift power from the slice's report.
 9.5 Results
 -----------
 
-The figures of release run REL11 (runs/checks_layout.txt) are listed
-below. The boundary clock and shift IR checks passed. The flat timing
-check missed in mode func at SS, by 8.49 ps on a load input of
-u_slice3 and 5.38 ps on a prior input of u_slice0, where the same
-sessions with the slices' timing models read +4.86 ps overall and
-+12.51 ps at the boundary (run record R14). Every other part passed.
+The figures of release run REL12 (runs/checks_layout.txt) are listed
+below. Every part of the three checks passed. Through the slices'
+timing models the flat timing sessions read the same worst slacks
+within 0.6 ps (+4.71 ps setup in mode func at SS, +14.35 ps hold at
+FF); release run REL11's models had read the slices' inputs up to 24 ps
+too well (run record R16).
 
 ============================================  =========  =========  =========
-Figure, release run REL11                     SS         TT         FF
+Figure, release run REL12                     SS         TT         FF
 ============================================  =========  =========  =========
 slice insertion from clk pin, min (ps)        254.85     188.72     150.86
 slice insertion from clk pin, mean (ps)       269.65     201.39     162.19
 slice insertion from clk pin, max (ps)        291.79     222.93     183.30
-top tree at the slices' clk pins, min (ps)    219.53     165.00     133.95
-top tree at the slices' clk pins, max (ps)    229.26     173.17     140.98
-top boundary registers, mean (ps)             489.53     366.10     295.50
-boundary clock, spread of means (ps)          9.94       8.33       7.16
-flat setup, func, overall (ps)                -8.49      n/m        +155.35
-flat setup, func, through slice pins (ps)     -8.49      n/m        +278.05
-flat hold, func, overall (ps)                 +37.04     n/m        +11.58
-flat hold, func, through slice pins (ps)      +146.88    n/m        +58.57
-flat setup, shift, overall (ps)               +314.51    n/m        +514.54
-flat hold, shift, overall (ps)                +37.04     n/m        +13.42
+top tree at the slices' clk pins, min (ps)    198.91     149.62     121.49
+top tree at the slices' clk pins, max (ps)    205.13     155.40     126.86
+top boundary registers, mean (ps)             474.84     355.23     286.43
+boundary clock, spread of means (ps)          7.37       6.03       5.53
+flat setup, func, overall (ps)                +4.93      n/m        +154.02
+flat setup, func, through slice pins (ps)     +6.01      n/m        +303.54
+flat hold, func, overall (ps)                 +33.59     n/m        +13.78
+flat hold, func, through slice pins (ps)      +153.02    n/m        +62.77
+flat setup, shift, overall (ps)               +196.53    n/m        +455.47
+flat hold, shift, overall (ps)                +33.59     n/m        +13.78
 slice shift power (mW, 38.00 in stores)       43.27
-top shift power (mW, slices as macros)        190.70
+top shift power (mW, slices as macros)        190.72
 shift drop, slice, VDD (% of 0.63 V)          0.12
 shift drop, slice, VSS (% of 0.63 V)          0.13
-shift drop, top at the bumps, VDD (%)         0.67
+shift drop, top at the bumps, VDD (%)         0.68
 shift drop, top at the bumps, VSS (%)         0.67
 ============================================  =========  =========  =========
 
@@ -642,25 +637,20 @@ only, and the boundary clock check also at TT.
 10 Open items
 =============
 
-The items below are open in release 1.1. The slice's utilization is
+The items below are open in release 1.1.1. The slice's utilization is
 listed in signoff/pending with its figure, and ``make signoff`` reports
-it as PENDING. The flat timing miss is not listed there: ``make
-signoff`` reports it as FAIL. The mutant survivors are those of the
-notes of the idm_top testbench (tb/README.rst, section 5), which no
-bench run shows and no proof covers. The equivalence checker found each
-of them to reach its module's ports or a store's pins, so the reasoning
-that no port of the block can show them stands unproved.
+it as PENDING. The mutant survivors are those of the notes of the
+idm_top testbench (tb/README.rst, section 5), which no bench run shows
+and no proof covers. The equivalence checker found each of them to
+reach its module's ports or a store's pins, so the reasoning that no
+port of the block can show them stands unproved.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
-flat timing         -8.49 ps setup, func, SS, on the load       0 ps             release run REL11
-                    input of u_slice3 (u_stage.pair1_data[162]
-                    to u_load.in_data[34]); -5.38 ps on a
-                    prior input of u_slice0
-slice utilization   60.8% routed                                62% +- 1 point   release run REL11
+slice utilization   60.8% routed                                62% +- 1 point   release run REL12
 mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a      sign-off of both levels in
-                    first cycle of a core reset), top14         proof each       release run REL11
+                    first cycle of a core reset), top14         proof each       release run REL12
                     (staging first-beat flag), top103
                     (backward burst read at step 1), top106
                     (forward write not waiting for the burst),
@@ -668,10 +658,11 @@ mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a     
                     its reset)
 ==================  ==========================================  ===============  ============================
 
-The flat timing miss lies on slice inputs where the slices' timing
-models read 15 to 23 ps more slack than the flat view; the top's
-sign-off, which times the slices by their models, passes (run record
-R14). A wider setup margin at the top made it worse (run L5).
+Release 1.1's flat timing miss and its wires over the south slices are
+closed in release 1.1.1 (run record R16). The setup margins across the
+boundary stay small: +6.01 ps flat through the slice pins, +2.7 ps at
+the top's LLR output ports in its sign-off, and +4.0 ps on the slice's
+prior inputs.
 
 The points below are not covered by any analysis of the block.
 

@@ -65,6 +65,8 @@ M1     3ac1c8d  idm_top    global route   n/m       n/m       n/m    4,313     n
 M2     3ac1c8d  idm_top    routed         -16.6     -0.02     0      884       0    3,436 um2   r16_flat_closure
 M3     3ac1c8d  idm_top    routed         -14.8     -0.02     0      884       0    n/r         r16_flat_closure
 M4     4ff4082  idm_top    routed         0         0         0      884       0    3,432 um2   r16_flat_closure
+REL12  4ff4082  idm_slice  sign-off       +4.0      0         +11.3  15        0    9,477 um2   r17_release
+REL12  4ff4082  idm_top    sign-off       +2.7      0         +14.0  884       0    3,146 um2   r17_release
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -99,4 +101,6 @@ R13's run G0 is REL2's layout judged at the bumps, and has no row. M1 to
 M4 rebuilt REL11's top on its slice with the slice's views written
 anew (run record R16). M1 to M3 ran working copies on the commit given,
 with pin and repair settings that were changed before M4; M1 was
-stopped after its first global route, whose overflow it gives.
+stopped after its first global route, whose overflow it gives. REL12
+is the release run of 1.1.1 (run record R17), which rebuilt REL11's
+slice and M4's top byte for byte.

@@ -16,16 +16,16 @@ idm_slice,wire_length_um,443649
 idm_top,bench_line_symbols_per_kcycle,5333
 idm_top,bench_loaded_turnaround_cycles,295
 idm_top,bench_turnaround_cycles,32
-idm_top,cell_area_um2,3046.94
+idm_top,cell_area_um2,3145.62
 idm_top,core_area_um2,180856
 idm_top,die_area_um2,182830
 idm_top,excepted_endpoints,104
 idm_top,exceptions,14
-idm_top,hold_slack_ns,0.007979
+idm_top,hold_slack_ns,0.01402
 idm_top,max_delays_ns,0.714
 idm_top,period_ns,0.714
-idm_top,power_mw,423.655
-idm_top,setup_slack_ns,0.00606
+idm_top,power_mw,423.858
+idm_top,setup_slack_ns,0.002691
 idm_top,synth_cells,8063
 idm_top,timed_endpoints,17146
-idm_top,wire_length_um,563344
+idm_top,wire_length_um,561968
