@@ -59,7 +59,9 @@ pin (sections 3 and 11 of the specification). Outputs are driven from
 registers, except llr_sof, llr_tag, llr_pass and llr_data, which are
 selected from the two entries of the llr output buffer by the read select
 copies. llr_valid, llr_sof, llr_tag, llr_pass and llr_data hold their
-values while llr_valid is high and llr_ready low.
+values while llr_valid is high and llr_ready low. From the fifth clk
+edge of a core reset until llr_valid next rises, llr_sof, llr_tag and
+llr_pass read 0. llr_data is not reset.
 
 2 Slice ports
 =============
