@@ -117,6 +117,7 @@ module idm_tb;
   realtime     prst_fall_t = 0.0;
   bit          cfg_pending = 1'b0;
   bit          cfg_ok = 1'b0;
+  bit          fields_cleared = 1'b0;
 
   // configuration history, as the core may hold it
   logic [31:0] apb_cfg = CFG_DEFAULT;
@@ -529,11 +530,15 @@ module idm_tb;
       if (sym_ready !== 1'b0 || pri_ready !== 1'b0 || llr_valid !== 1'b0)
         fail($sformatf("sym_ready %b pri_ready %b llr_valid %b during the core reset",
                        sym_ready, pri_ready, llr_valid));
-      // the beat fields are cleared by the core reset (spec 10)
-      if (llr_sof !== 1'b0 || llr_tag !== 2'd0 || llr_pass !== 2'd0)
-        fail($sformatf("llr_sof %b llr_tag %b llr_pass %b during the core reset",
-                       llr_sof, llr_tag, llr_pass));
     end
+
+    // beat fields cleared until llr_valid rises
+    if (core_rst_active) fields_cleared = 1'b1;
+    else if (llr_valid === 1'b1) fields_cleared = 1'b0;
+    if (fields_cleared && (llr_sof !== 1'b0 || llr_tag !== 2'd0 || llr_pass !== 2'd0))
+      fail($sformatf("llr_sof %b llr_tag %b llr_pass %b %0s", llr_sof, llr_tag, llr_pass,
+                     core_rst_active ? "during the core reset" : "after the core reset, before llr_valid rose"));
+
     // The core may take the transfer that its reset left unanswered, so the
     // readies may rise once the release has passed the synchronizer, the
     // distribution register and the capture (spec 10), not before.
