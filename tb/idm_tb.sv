@@ -17,6 +17,8 @@ module idm_tb;
   localparam int  LOAD_MAX    = 1000;
   localparam int  IDLE_MAX    = 150;
   localparam int  STUCK_MAX   = 6000;
+  localparam int  TAG_OFFSETS = 16;
+  localparam int  TAG_START   = 64;
 
   // ==================================================================
   // Ports and design
@@ -1636,6 +1638,38 @@ module idm_tb;
     wait_first(src_group - 1, 2);
     repeat (150) @(posedge clk);
     core_reset_alone(a, 1);
+    tag_field_sweep(a);
+  endtask
+
+  // Core resets during the LLR output of a pass on a tag other than 0, one
+  // clk cycle later into the pass each time. The lanes still present beats
+  // in the first cycles of the output buffer's reset, and over the sweep
+  // lane 1 meets every beat position modulo 16 there.
+  task automatic tag_field_sweep(input logic [31:0] a);
+    pri_delay = -1;
+    rdy_mode = 0;
+    for (int i = 0; i < TAG_OFFSETS; i++) begin
+      int g;
+      g = src_group + 1;
+      src_limit = src_group + 2;
+      src_on = 1'b1;
+      wait_first(g, 1);
+      if (g_tag[g] == 0) fail($sformatf("bench: sweep group %0d took tag 0", g));
+      repeat (TAG_START + i) @(posedge clk);
+      if (g_t_end[g][1] >= 0) fail($sformatf("bench: pass 1 of sweep group %0d over before its reset", g));
+      core_reset_start();
+      #(8.0 * period_ns);
+      core_reset_end();
+      core_configured();
+      xfer_idle();
+    end
+
+    // one whole group after the sweep
+    src_limit = src_group + 1;
+    src_on = 1'b1;
+    wait_done(groups_done + 1);
+    if (g_cand[src_group - 1][0] !== a || g_ncand[src_group - 1] != 1)
+      fail("group after the sweep not judged against the configuration held before it");
   endtask
 
   // Core reset of minimum length, then a symbol beat and a CFG read in the
@@ -1992,7 +2026,7 @@ module idm_tb;
     case (test)
       "workload":  max_cycles = 22000;
       "rstsweep":  max_cycles = 90000;
-      "corerst":   max_cycles = 14000;
+      "corerst":   max_cycles = 45000;
       "apbrst":    max_cycles = 14000;
       "stall":     max_cycles = 20000;
       "cfgchange": max_cycles = 18000;
