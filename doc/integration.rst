@@ -649,14 +649,17 @@ port of the block can show them stands unproved.
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
 slice utilization   60.8% routed                                62% +- 1 point   release run REL12
-mutant survivors    top8 (LLR buffer's entry tag loaded in the  a test or a      sign-off of both levels in
-                    first cycle of a core reset), top14         proof each       release run REL12
-                    (staging first-beat flag), top103
-                    (backward burst read at step 1), top106
+mutant survivors    top14 (staging first-beat flag), top103     a test or a      sign-off of both levels in
+                    (backward burst read at step 1), top106     proof each       release run REL12; run MUT1
                     (forward write not waiting for the burst),
                     slice6 (correlation block-end flag without
                     its reset)
 ==================  ==========================================  ===============  ============================
+
+Survivor top8 (the LLR buffer's entry tag loaded in the first cycles of
+a core reset) of release run REL12 is caught since then by the bench
+run ``corerst`` (run MUT1, the sign-off command's bench and mutant items
+on commit 6d6e5d3; tb/README.rst, section 5.1), with the RTL unchanged.
 
 Release 1.1's flat timing miss and its wires over the south slices are
 closed in release 1.1.1 (run record R16). The setup margins across the

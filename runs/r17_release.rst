@@ -96,3 +96,17 @@ The shift case of the flat timing check at FF and the boundary clock
 at TT were run as part of ``make signoff`` only, and were not looked at
 apart from their verdicts and figures. The chip-level items of the
 integration notes (section 10) are unchanged.
+
+5 After the release
+===================
+
+The interface notes now give llr_sof, llr_tag and llr_pass a value of 0
+from the fifth clk edge of a core reset until llr_valid next rises, and
+the bench checks it. Its run ``corerst`` ends with 16 core resets swept
+one clk cycle at a time through a pass on tag 1. Run MUT1, the sign-off
+command's bench and mutant items alone on commit 6d6e5d3
+(runs/signoff_mutants_mut1.txt), passed every bench run and caught 29 of
+30 top mutants (96.7%) and 18 of 20 in control logic. Top survivor 8 is
+caught by ``corerst``; 14, 103 and 106 are left (tb/README.rst, section
+5). The RTL and the layout are those of REL12.
+
