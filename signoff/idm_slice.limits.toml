@@ -40,7 +40,9 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_64x256 = 3.0
 
-# outline fixed at RTL freeze: 188.16 x 188.16 um, from 62% utilization
+# outline re-derived at 62% utilization from the routed slice of
+# release 1.1.1 (21,034 um2 of cells and macros in a 1.08 um core margin):
+# about 186.4 x 186.4 um; release 1.1.1's 188.16 x 188.16 um gave 60.8%
 [[goal]]
 figure = "die_area_um2"
-max = 35405
+max = 34900

@@ -103,7 +103,8 @@ min = 5300
 figure = "bench_turnaround_cycles"
 max = 38
 
-# outline fixed at RTL freeze: 461.32 x 396.32 um, aspect 1.16:1
+# outline follows the slices at 62%, with release 1.1.1's columns,
+# margins and 10 um channels: about 458.2 x 393.2 um, aspect 1.17:1
 [[goal]]
 figure = "die_area_um2"
-max = 182831
+max = 180600
