@@ -606,19 +606,21 @@ The slices form a 2x2 array with 10 um channels, the north row placed R0
 and the south row MX, so the control edge of every slice faces the
 horizontal channel. Symbols enter on the west edge, the decoder interfaces
 sit on the east edge, and APB, clocks and scan on the south edge. The
-outline was fixed at RTL freeze (section 13) and is given below.
+outline of release 1.2 is given below and derived in section 13.
 
-=============  ===============  ===========================================
-Region         Size (um)        Contents
-=============  ===============  ===========================================
-slice          188.16 x 188.16  8 macros (11,387 um2), cells at 62%
-west column    60 x 396.32      staging macros facing east with a 24 um
-                                channel for their pins, load registers,
-                                symbol input, scheduler, APB
-east column    15 x 396.32      prior input, LLR output, lockstep check
-channels       10 wide          clock trunk, resets, commands, repeaters
-block          461.32 x 396.32  182,830 um2, aspect ratio 1.16:1
-=============  ===============  ===========================================
+=============  ===================  =======================================
+Region         Size (um)            Contents
+=============  ===================  =======================================
+slice          185.856 x 185.856    8 macros (11,387 um2), cells at 62%
+west column    60 x 391.712         staging macros facing east with a
+                                    24 um channel for their pins, load
+                                    registers, symbol input, APB
+east column    15.016 x 391.712     prior input, LLR output, lockstep
+                                    check
+channels       9.984 and 9.952      clock trunk, resets, scheduler,
+                                    commands, repeaters
+block          456.712 x 391.712    178,900 um2, aspect ratio 1.17:1
+=============  ===================  =======================================
 
 Inside a slice, the four symbol stores stand in two columns along the west
 edge and the three prior stores and u_fwd along the east edge, all with
@@ -636,7 +638,7 @@ pins stand under the columns and the vertical channel. APB, pclk,
 presetn, rst_n, scan_en and the scan ports of the top's chains and of the
 west slices lie under the west column, 2 to 58 um from the west corner.
 The east slices' scan ports lie at the foot of the vertical channel
-(248.3 to 258 um) and under the east column (446.8 to 460.8 um), each at
+(246.0 to 255.7 um) and under the east column (442.2 to 456.2 um), each at
 the foot nearer its slice pin. A slice's scan inputs sit at the ends of
 its control edge and its scan outputs in the middle, and the horizontal
 channel east of the vertical one is the block's most crowded region, so
@@ -649,21 +651,87 @@ slices' clock pins earlier than its own registers by the insertion that
 the slice's timing model gives (about 275 ps at SS), so that registers on
 both sides of the boundary are clocked together.
 
+The scheduler stands in the horizontal channel, between the control edges
+of the four slices. It drives every slice's command pins and reads their
+status pins, and its other inputs come from the load registers in the west
+column and from the prior and LLR controls in the east column. Release
+1.1.1 had already placed it there (run REL12) while this section named the
+west column. The layout was right and the table now says so.
+
 13 Sizes and margins
 ====================
 
-The RTL was frozen with the outline above. The slice outline follows from
-the routed slice at the first outline of 200 x 200 um: 11,387 um2 of
-macros and 9,976 um2 of cells, taps, clock tree and hold buffers. At 62%
-utilization this asks for a core of 34,456 um2. The slice side of
-188.16 um is the nearest multiple of the slice's M6 period (0.192 um),
-with a core of 34,547 um2 inside the 1.08 um margins. The routed slice at
-this outline had a utilization of 62.0% (run F2). Repairs after placement
-were then kept off SLVT cells, to hold the SLVT share under 28%, and the
-larger LVT cells that they pick raised it to 64.2% (run F5). The block outline
-follows from the slices, the 10 um channels, the 5 um margins north and
-south, the 60 um west column and the 15 um east column: 461.32 x 396.32 um,
-or 182,830 um2 at an aspect ratio of 1.16:1.
+The RTL was frozen with release 1.0's outline of 188.16 x 188.16 um a
+slice and 461.32 x 396.32 um for the block. That outline followed from the
+routed slice at a first outline of 200 x 200 um (11,387 um2 of macros,
+9,976 um2 of cells, taps, clock tree and hold buffers, 62.0% at 188.16 um
+in run F2). Repairs after placement were then kept off SLVT cells, which
+raised it to 64.2% (run F5). Once the flow timed as sign-off does (run
+record R07), the repairs stopped padding the slice and it routed at 60.4
+to 60.8%, below the 62% +- 1 band.
+
+Release 1.2 keeps the RTL and derives the outline again from the routed
+slice of release 1.1.1 (run REL12): 9,616 um2 of cells, taps, clock tree
+and hold buffers and 11,387 um2 of macros, 21,003 um2 in all, or 60.8% of
+a core of 34,547 um2. The core counts whole rows (0.27 um) and sites
+(0.054 um) inside the 1.08 um margins. At 62% the slice asks for a core
+of 33,876 um2, a side of about 184.1 um inside the margins and 186.2 um
+outside.
+
+The side must be a multiple of the slice's M6 period (0.192 um), so that
+the reserved tracks fall on the top's grid. The top adds a second
+condition. Its M7 straps must stand at the same place over the supply
+line of both slice columns, so the step between the columns (the side and
+the channel, snapped down to the slice pitch of 0.048 um) must be a whole
+number of strap pitches, and the pitch a whole number of the top's M7
+tracks (0.064 um). The table gives the nearby sides with the step, the
+step in units of 36 tracks (2.304 um) and the utilization predicted at
+each stage from the cell area of REL12 at that stage.
+
+========  ========  ======  ==========  =========  =====  ======  =========
+Side      Step      Step /  Floorplan   Placement  Tree   Routed  Die area
+(um)      (um)      2.304   (%)         (%)        (%)    (%)     (um2)
+========  ========  ======  ==========  =========  =====  ======  =========
+185.856   195.840   85.00   56.8        59.8       61.5   62.3    34,542
+186.048   196.032   85.08   56.6        59.6       61.3   62.1    34,614
+186.240   196.224   85.17   56.6        59.6       61.3   62.1    34,685
+186.432   196.416   85.25   56.4        59.4       61.1   61.9    34,757
+186.624   196.608   85.33   56.3        59.3       61.0   61.7    34,829
+========  ========  ======  ==========  =========  =====  ======  =========
+
+Every side lands inside the band. Only 185.856 um gives a step of exactly
+36 M7 pitches (5.44 um, against 5.504 um in release 1.1.1). 186.432 um
+would need 33 straps of 5.952 um and 186.624 um 32 of 6.144 um, a tenth
+fewer straps over the slices, and the others fit no pitch near 5.5 um on
+the track grid. The slice is therefore 185.856 x 185.856 um (968 M6
+periods), with a core of 183.654 x 183.6 um and a predicted routed
+utilization of 62.3%. A routed slice that needed 2.3% more cell area than
+REL12 would still stay below 63%. The macro columns, their orientation
+and the 18.36 um channel between each pair of columns are unchanged. The
+columns stand 2.304 um closer together, because each pair is placed from
+its own edge, and idm_soft's input register stands between the east
+columns at 153.7 to 165.7 um.
+
+The slice's pins per edge in REL12 are 308 on the east edge (prior and
+LLR), 132 on the west (loads) and 71 on the south (control, clock, scan).
+At the pin spacing of 0.5 um the east edge needs 154 um of the 183.6 um
+core edge, and it routes its pins on M6, where two of every three tracks
+are its own (0.096 um on average).
+
+The block follows the slices. The west column stays 60 um, the east
+column 15.016 um, the north and south margins 5.088 and 4.96 um, and the
+channels 9.984 um (vertical, the step less the side) and 9.952 um
+(horizontal, the row step snapped to the top's M6 tracks with the MX
+row's phase). That gives 456.712 x 391.712 um, or 178,900 um2 at an aspect
+ratio of 1.17:1, 3,931 um2 less than release 1.1.1. The east edge carries
+1,164 pins on 387.4 um (about five M6 tracks of 0.064 um a pin), the west
+edge 259 and the south edge 294. The east-edge stretches follow the slice
+pins they serve and were scaled with the block height. The M7 straps keep
+a pitch of 5.44 um and an offset of 4.639 um, which places a VSS and a VDD
+strap 0.308 um either side of each slice's supply line, 92.907 um from the
+slice's west edge (the middle of its core width). The M8 and M9 mesh keeps
+its pitch of 5.6 um from the core edge, and the bump feed points, one
+bump per rail every 40 um, are generated again from the routed top.
 
 The west column was widened from 40 to 60 um after the first routed top:
 at 40 um the staging stores' 1,050 pins reached the slices and the
