@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------
 
 set site                  asap7sc7p5t
-set die_size              {188.16 188.16}
+set die_size              {185.856 185.856}
 set core_margin           1.08
 set utilization_target    62.0
 set utilization_tolerance 1.0
@@ -136,9 +136,9 @@ set place_density         0.70
 # of the halo of the east store column.
 #   register bus              bits       columns (um)
 set port_registers {
-  u_soft.in_data              0 127    156.0 168.0
-  u_soft.in_tag               0   1    156.0 168.0
-  u_soft.in_slot              0   1    156.0 168.0
+  u_soft.in_data              0 127    153.7 165.7
+  u_soft.in_tag               0   1    153.7 165.7
+  u_soft.in_slot              0   1    153.7 165.7
 }
 
 # ------------------------------------------------------------------

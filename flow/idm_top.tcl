@@ -6,12 +6,12 @@
 # Floorplan
 # ------------------------------------------------------------------
 
-# 60 um west column, two 188 um slices with a 10 um channel, 15 um east
+# 60 um west column, two 186 um slices with a 10 um channel, 15 um east
 # column; 5 um margins north and south of the two slice rows. The staging
 # stores take 36 um of the west column; the rest is a channel for their
 # pins, which face the slices, and for the load registers.
 set site                  asap7sc7p5t
-set die_size              {461.32 396.32}
+set die_size              {456.712 391.712}
 set core_margin           1.08
 
 set macro_halo            {2.16 1.08}
@@ -33,7 +33,7 @@ set partition_cell        idm_slice
 set partition_pattern     {\mu_slice%d\M}
 set partition_origin      {60.0 5.0}
 set partition_channel     10.0
-set partition_width       188.16
+set partition_width       185.856
 set partition_array       {0 {0 1}  1 {1 1}  2 {0 0}  3 {1 0}}
 set partition_orient      {0 MX  1 R0}
 
@@ -96,19 +96,19 @@ set pin_sides {
 # to the west column.
 #   edge  from   to     ports
 set pin_stretches {
-  east  294.0  394.0  {llr_data[0:319]}
-  east  221.0  294.0  {pri_data[0:255]}
-  east  175.0  221.0  {pri_valid pri_ready pri_sof pri_tag* llr_valid llr_ready llr_sof llr_tag* llr_pass*}
-  east  100.0  175.0  {pri_data[256:511]}
-  east    2.0  100.0  {llr_data[320:639]}
+  east  290.6  389.4  {llr_data[0:319]}
+  east  218.4  290.6  {pri_data[0:255]}
+  east  173.0  218.4  {pri_valid pri_ready pri_sof pri_tag* llr_valid llr_ready llr_sof llr_tag* llr_pass*}
+  east   98.8  173.0  {pri_data[256:511]}
+  east    2.0   98.8  {llr_data[320:639]}
   south   2.0   58.0  {apb_* pclk presetn rst_n scan_en scan_in[0:13] scan_in[18:31] scan_out[0:31]
                         scan_in[56:61] scan_in[66:79] scan_out[56:79]}
-  south 248.3  258.0  {scan_in[14:17] scan_in[62:65]
+  south 246.0  255.7  {scan_in[14:17] scan_in[62:65]
                         scan_in[32:37] scan_in[42:55] scan_out[32:35] scan_out[41:43] scan_out[48:48]
                         scan_out[50:51] scan_out[54:54]
                         scan_in[80:85] scan_in[90:103] scan_out[80:83] scan_out[89:91] scan_out[96:96]
                         scan_out[98:99] scan_out[102:102]}
-  south 446.8  460.8  {scan_in[38:41] scan_out[36:40] scan_out[44:47] scan_out[49:49] scan_out[52:53]
+  south 442.2  456.2  {scan_in[38:41] scan_out[36:40] scan_out[44:47] scan_out[49:49] scan_out[52:53]
                         scan_out[55:55]
                         scan_in[86:89] scan_out[84:88] scan_out[92:95] scan_out[97:97] scan_out[100:101]
                         scan_out[103:103]}
@@ -137,8 +137,8 @@ set clock_layers          {M4 M7}
 # per rail every 40 um. M7 reaches the slices' M6 straps.
 #
 # The drop analysis draws a slice's current at the middle of each of its
-# M6 pin straps, 94.068 um from the slice's west edge. The M7 pitch is a
-# 36th of the 198.144 um step between the slice columns, and the offset
+# M6 pin straps, 92.907 um from the slice's west edge. The M7 pitch is a
+# 36th of the 195.84 um step between the slice columns, and the offset
 # puts a VSS and a VDD strap 0.308 um either side of that line over every
 # slice. M8 and M9 keep 1.2 um between the rails, above the 1.0 um that
 # wide metal needs (at 0.92 um the router marked every pair).
@@ -150,7 +150,7 @@ set rail_width            0.018
 set pdn_straps {
   M5  0.12   2.58   5.40   0.30
   M6  0.288  2.40   5.376  0.072
-  M7  0.544  0.072  5.504  4.072
+  M7  0.544  0.072  5.440  4.639
   M8  1.60   1.20   5.60   2.00
   M9  1.60   1.20   5.60   2.00
 }
@@ -202,8 +202,8 @@ set register_copies       any
 # 218 ps access leaves the read side less of the cycle than the slice side.
 #   register bus              bits       columns (um)
 set pin_registers {
-  u_llr_merge.entry0_data     0 639    447.0 459.0
-  u_llr_merge.entry1_data     0 639    447.0 459.0
+  u_llr_merge.entry0_data     0 639    442.4 454.4
+  u_llr_merge.entry1_data     0 639    442.4 454.4
   u_stage.pair0_data          0 255     37.0  59.5
   u_stage.pair1_data          0 255     37.0  59.5
 }
@@ -211,7 +211,7 @@ set pin_registers {
 # The prior input register stands at its port pins in the east column.
 #   register bus              bits       columns (um)
 set port_registers {
-  u_pri_split.in_data         0 511    447.0 459.0
+  u_pri_split.in_data         0 511    442.4 454.4
 }
 
 # The prior port's control registers, the stream checks and the LLR
@@ -219,8 +219,8 @@ set port_registers {
 # horizontal channel, beside the control pins.
 #   registers                                                columns (um)   height (um)
 set corner_registers {
-  {^u_pri_split\.(?!lane_|in_data)}                         447.0 459.0    198.0
-  {^u_llr_merge\.(read_entry|fill|llr_valid|sent_reg)}      447.0 459.0    198.0
+  {^u_pri_split\.(?!lane_|in_data)}                         442.4 454.4    195.8
+  {^u_llr_merge\.(read_entry|fill|llr_valid|sent_reg)}      442.4 454.4    195.8
 }
 
 # ------------------------------------------------------------------
