@@ -635,14 +635,17 @@ a slice.
 
 The top reaches a pin under a slice only over the slice, so the south
 pins stand under the columns and the vertical channel. APB, pclk,
-presetn, rst_n, scan_en and the scan ports of the top's chains and of the
-west slices lie under the west column, 2 to 58 um from the west corner.
-The east slices' scan ports lie at the foot of the vertical channel
-(246.0 to 255.7 um) and under the east column (442.2 to 456.2 um), each at
-the foot nearer its slice pin. A slice's scan inputs sit at the ends of
-its control edge and its scan outputs in the middle, and the horizontal
-channel east of the vertical one is the block's most crowded region, so
-the east slices' outputs are split between the two feet.
+presetn, rst_n, scan_en, the scan ports of the top's chains and most
+scan ports of the west slices lie under the west column, 2 to 58 um from
+the west corner. The other scan ports lie at the foot of the vertical
+channel (246.0 to 255.7 um) and under the east column (442.2 to 456.2 um).
+A slice's scan inputs are held at the ends of its control edge (chains 0
+to 5 and 10 to 23 at the west end, 6 to 9 at the east end) and its scan
+outputs sit in the middle. Each scan input goes to the foot nearer its
+slice pin, so the inputs of chains 6 to 9 of a west slice go to the foot
+of the vertical channel. The horizontal channel east of the vertical one
+is the block's most crowded region, so the east slices' outputs are
+split between the two feet to share its load, not by distance.
 
 The clock enters on the south edge at the vertical channel, rises to the
 block centre and branches along the horizontal channel to each slice's
@@ -699,7 +702,9 @@ Side      Step      Step /  Floorplan   Placement  Tree   Routed  Die area
 186.624   196.608   85.33   56.3        59.3       61.0   61.7    34,829
 ========  ========  ======  ==========  =========  =====  ======  =========
 
-Every side lands inside the band. Only 185.856 um gives a step of exactly
+The band applies to the routed slice, which holds the tree, the hold
+buffers and the repairs, and the floorplan check judges it there. Every
+side lands inside it. Only 185.856 um gives a step of exactly
 36 M7 pitches (5.44 um, against 5.504 um in release 1.1.1). 186.432 um
 would need 33 straps of 5.952 um and 186.624 um 32 of 6.144 um, a tenth
 fewer straps over the slices, and the others fit no pitch near 5.5 um on
@@ -708,15 +713,18 @@ periods), with a core of 183.654 x 183.6 um and a predicted routed
 utilization of 62.3%. A routed slice that needed 2.3% more cell area than
 REL12 would still stay below 63%. The macro columns, their orientation
 and the 18.36 um channel between each pair of columns are unchanged. The
-columns stand 2.304 um closer together, because each pair is placed from
-its own edge, and idm_soft's input register stands between the east
-columns at 153.7 to 165.7 um.
+core loses 43 sites, so the east columns stand 2.322 um further west,
+because each pair is placed from its own edge, and idm_soft's input
+register stands in the row piece between the east columns (151.8 to
+165.8 um), at 153.7 to 165.7 um.
 
 The slice's pins per edge in REL12 are 308 on the east edge (prior and
 LLR), 132 on the west (loads) and 71 on the south (control, clock, scan).
-At the pin spacing of 0.5 um the east edge needs 154 um of the 183.6 um
-core edge, and it routes its pins on M6, where two of every three tracks
-are its own (0.096 um on average).
+The east and west pins stand on M6, where two of every three tracks are
+the slice's own. With the minimum pin distance of 0.5 um the pin placer
+set them 0.576 um apart (three M6 periods), so the 308 east pins span
+176.8 um of the 185.856 um edge. The east edge, not the area, therefore
+limits the slice side, to about 178 um at this pin count and spacing.
 
 The block follows the slices. The west column stays 60 um, the east
 column 15.016 um, the north and south margins 5.088 and 4.96 um, and the
@@ -730,8 +738,11 @@ pins they serve and were scaled with the block height. The M7 straps keep
 a pitch of 5.44 um and an offset of 4.639 um, which places a VSS and a VDD
 strap 0.308 um either side of each slice's supply line, 92.907 um from the
 slice's west edge (the middle of its core width). The M8 and M9 mesh keeps
-its pitch of 5.6 um from the core edge, and the bump feed points, one
-bump per rail every 40 um, are generated again from the routed top.
+its pitch of 5.6 um from the core edge. Each rail has a bump on a 40 um
+grid, and each bump lands on the M9 strap of its rail nearest to its grid
+point. Those straps repeat every 5.6 um, so the bumps of a rail stand
+39.2 or 44.8 um apart in x. The feed points are generated again from the
+routed top.
 
 The west column was widened from 40 to 60 um after the first routed top:
 at 40 um the staging stores' 1,050 pins reached the slices and the

@@ -76,6 +76,15 @@ set pin_sides {
   south  {clk rst_n cmd_* cfg_* sts_* scan_*}
 }
 
+# The top takes each scan input to the foot of the channel or column
+# nearer its pin, so the inputs are held at the ends of the control edge
+# rather than left where the pin placer's name order puts them.
+#   edge  from   to     ports
+set pin_stretches {
+  south    0.5   12.0  {scan_in[0:5] scan_in[10:23]}
+  south  180.5  185.3  {scan_in[6:9]}
+}
+
 # clock pin: edge and position along it in microns
 set clock_pin             [list clk south [expr {[lindex $die_size 0] / 2.0}]]
 
