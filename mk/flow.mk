@@ -97,13 +97,17 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
 # (without the thread count, which does not change the results);
 # the stamp is rewritten only when that text differs, and the stage's
 # outputs depend on the stamp alone.
+# Stamps are written under make -n and -q as well (the + lines), so that
+# a dry run lists the stages that would run. An input edited, dry-run
+# and then put back leaves its stamp newer than the outputs, so the
+# stage runs once more.
 #   $(call stage,LEVEL,STAGE,OUTPUTS,SCRIPT,CORNER)
 define stage
 $(BUILD)/$(1)/stamps/$(2).sha256: flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(call inputs_$(2),$(1)) FORCE
-	@mkdir -p $$(@D)
-	@{ echo "$(PNR) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
+	+@mkdir -p $$(@D)
+	+@{ echo "$(PNR) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
 	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -211,9 +215,9 @@ gds_cells = $(CELL_GDS) $(if $(filter $(TOP),$(1)),$(BUILD)/$(SLICE)/final.gds)
 define gds_rule
 $(BUILD)/$(1)/stamps/gds.sha256: $(BUILD)/$(1)/final.def $(TECH_LEF) $(call lefs,$(1)) $(call gds_cells,$(1)) \
 		scripts/def2gds.py FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+@mkdir -p $$(@D)
+	+@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha256
 	@echo "$(1) gds"
