@@ -32,6 +32,19 @@ LIB_REMOVED    := $(LIB_DIR)/removed_cells.txt
 LIB_OUTPUTS := $(LIB_SS) $(LIB_TT) $(LIB_FF) $(LIB_MACRO_LIB) $(LIB_MACRO_LEF) \
                $(LIB_TECH_LEF) $(LIB_CELL_LEF) $(LIB_APPROVED) $(LIB_REMOVED)
 
-$(LIB_OUTPUTS) &: scripts/cell_list.py mk/lib.mk
-	$(PYTHON) scripts/cell_list.py --kit $(KIT_DIR) --out $(LIB_DIR)
+# Derivation
+# The libraries are derived again when the content of the script or of
+# the kit's Liberty and LEF folders changes, not their dates. The stamp
+# holds the command and their sums, is rewritten only when that text
+# differs, and is written under make -n as well, as the layout stages'.
+LIB_KIT_FILES := $(sort $(wildcard $(KIT_DIR)/lib/NLDM/*) $(wildcard $(KIT_DIR)/lef/*))
+lib_command    = $(PYTHON) scripts/cell_list.py --kit $(KIT_DIR) --out $(LIB_DIR)
+
+$(LIB_DIR)/stamps/lib.sha256: scripts/cell_list.py $(LIB_KIT_FILES) FORCE
+	+@mkdir -p $(@D)
+	+@{ echo '$(lib_command)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LIB_OUTPUTS) &: $(LIB_DIR)/stamps/lib.sha256
+	$(lib_command)
 	ls $(LIB_OUTPUTS) > /dev/null
