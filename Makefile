@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 -include mk/lib.mk
+include mk/sdc.mk
 -include tools/tools.mk
 -include tools/equiv.mk
 include mk/flow.mk

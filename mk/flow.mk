@@ -54,9 +54,6 @@ libs = $(LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
 lefs = $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lef) \
        $(if $(filter $(TOP),$(1)),$(SLICE_LEF))
 
-# SDC files source their neighbours and the sign-off timing procedures.
-sdc_files = $(wildcard $(dir $(1))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
-
 # ------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------
@@ -65,20 +62,28 @@ sdc_files = $(wildcard $(dir $(1))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
 FLOW_HOOKS ?=
 hook_files  = $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
 
+# Constraints a stage reads: the flow SDC, and for the clock tree and
+# route stages also the shift SDC of their hold repair on the chains.
+# The view SDC is read by the model stages only, so a change to it
+# reruns no synthesis or layout stage.
+flow_sdc_files  = $(call sdc_files,$(SDC_$(1)))
+shift_sdc_files = $(call sdc_files,$(SHIFT_SDC_$(1)))
+view_sdc_files  = $(call sdc_files,$(VIEW_SDC_$(1)))
+
 # $(inputs_STAGE) with $(1) the level
 inputs_floorplan = $(TECH_LEF) $(call lefs,$(1)) $(call libs,$(1),$(FLOW_CORNER)) \
-                   $(NETLIST_$(1)) $(call sdc_files,$(SDC_$(1))) $(hook_files)
+                   $(NETLIST_$(1)) $(call flow_sdc_files,$(1)) $(hook_files)
 inputs_pdn       = $(BUILD)/$(1)/floorplan.odb
 inputs_scan      = $(BUILD)/$(1)/pdn.odb
 inputs_place     = $(BUILD)/$(1)/scan.odb $(call libs,$(1),$(FLOW_CORNER)) \
-                   $(call sdc_files,$(SDC_$(1))) flow/stitch.tcl $(hook_files)
+                   $(call flow_sdc_files,$(1)) flow/stitch.tcl $(hook_files)
 inputs_cts       = $(BUILD)/$(1)/place.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
-                   $(call sdc_files,$(SDC_$(1))) $(hook_files)
+                   $(call flow_sdc_files,$(1)) $(call shift_sdc_files,$(1)) $(hook_files)
 inputs_route     = $(BUILD)/$(1)/cts.odb $(call libs,$(1),$(FLOW_CORNER)) $(call libs,$(1),FF) \
-                   $(call sdc_files,$(SDC_$(1))) $(hook_files)
+                   $(call flow_sdc_files,$(1)) $(call shift_sdc_files,$(1)) $(hook_files)
 inputs_abstract  = $(BUILD)/$(1)/route.odb
 $(foreach corner,$(VIEW_CORNERS),$(eval inputs_model_$(corner) = \
-  $$(BUILD)/$$(1)/route.odb $$(BUILD)/$$(1)/final.spef $$(call libs,$$(1),$(corner)) $$(call sdc_files,$$(VIEW_SDC_$$(1)))))
+  $$(BUILD)/$$(1)/route.odb $$(BUILD)/$$(1)/final.spef $$(call libs,$$(1),$(corner)) $$(call view_sdc_files,$$(1))))
 
 # $(call flow_env,LEVEL,CORNER)
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
