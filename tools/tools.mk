@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------
 # tools.mk : tool commands and the synthesis rules
 # ------------------------------------------------------------------
-# Include after mk/lib.mk: the rules below expand its variables when read.
+# Include after mk/lib.mk and mk/sdc.mk: the rules below expand their
+# variables when read.
 
 # Tool commands
 SYNTH   := gatesyn
@@ -32,12 +33,14 @@ build/%/synth/clock.sdc:
 
 # Synthesis reruns when the content of its inputs changes, not their
 # dates: the stamp holds their sums and is rewritten only when it differs.
+# Its constraints are the flow SDC and the files that it sources. The
+# stamp is written under make -n as well, as the layout stages' are.
 define synth_rule
-build/$(1)/stamps/synth.sha256: $$(SYNTH_RTL) $$(call synth_sdc,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk \
+build/$(1)/stamps/synth.sha256: $$(SYNTH_RTL) $$(call sdc_files,$$(call synth_sdc,$(1))) tools/synth.tcl tools/tools.mk \
 		$$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+@mkdir -p $$(@D)
+	+@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sha256
 	mkdir -p $$(@D)
