@@ -33,14 +33,24 @@ $(BUILD)/$(TOP)/final.spef: $(BUILD)/$(TOP)/route.odb
 
 # Each mode's SDC flattened by sta on the routed top, with the port
 # budgets taken from its mean clock arrival, so integration needs none
-# of the files that it sources.
+# of the files that it sources. Each is written again when the content
+# of its inputs changes, not their dates, through a stamp as the layout
+# stages keep.
 HANDOFF_MODES := func shift
+flatten_env = FLATTEN_LIBS="$(call libs,$(TOP),$(FLOW_CORNER))" FLATTEN_NETLIST=$(BUILD)/$(TOP)/final.v \
+  FLATTEN_SPEF=$(BUILD)/$(TOP)/final.spef FLATTEN_LEVEL=$(TOP) FLATTEN_SDC=constraints/$(TOP)/$(1).sdc
+
 define flat_sdc_rule
-$(TOP_VIEW_DIR)/$(TOP)_$(1).sdc: scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
-		$(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(call libs,$(TOP),$(FLOW_CORNER))
+$(BUILD)/$(TOP)/stamps/flat_sdc_$(1).sha256: scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
+		$(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(call libs,$(TOP),$(FLOW_CORNER)) FORCE
+	+@mkdir -p $$(@D)
+	+@{ echo '$(HANDOFF_STA) scripts/flatten_sdc.tcl'; echo '$(call flatten_env,$(1))'; \
+	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP_VIEW_DIR)/$(TOP)_$(1).sdc: $(BUILD)/$(TOP)/stamps/flat_sdc_$(1).sha256
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	FLATTEN_LIBS="$(call libs,$(TOP),$(FLOW_CORNER))" FLATTEN_NETLIST=$(BUILD)/$(TOP)/final.v \
-	  FLATTEN_SPEF=$(BUILD)/$(TOP)/final.spef FLATTEN_LEVEL=$(TOP) FLATTEN_SDC=constraints/$(TOP)/$(1).sdc \
+	$(call flatten_env,$(1)) \
 	  FLATTEN_OUT=$$@ $(HANDOFF_STA) -no_splash -exit -threads $(THREADS) scripts/flatten_sdc.tcl \
 	  > $(HANDOFF_WORK)/flatten_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/flatten_$(1).log; rm -f $$@; exit 1; }
 endef
