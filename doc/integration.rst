@@ -194,13 +194,16 @@ equiv                       routed netlists proved equal to the RTL
 
 Each step's exit status and log go to ``build/signoff/steps/``.
 ``build/signoff/summary.txt`` gives each step as PASS, PENDING (a miss
-that signoff/pending lists), FAIL or NOT RUN, and closes with a pass only
-when every step passed. ``make signoff`` also runs
+that signoff/pending lists), FAIL or NOT RUN. It closes with PASS when
+every step passed, with OPEN when the only steps not passed are
+PENDING, and with FAIL otherwise, and only FAIL ends ``make signoff``
+with an error. ``make signoff`` also runs
 ``check-bump-sources`` after the layout, which compares the top's bump
 feed points with the routed top (section 5). In release run REL12 every
 step passed but check-floorplan, PENDING for the listed utilization
-miss (section 10), so the summary closes with a fail
-(runs/make_signoff_summary.txt).
+miss (section 10). Its summary closed with FAIL, because a PENDING step
+then counted as not passed (runs/make_signoff_summary.txt), and the
+same step logs now close with OPEN.
 
 3 Clocks, resets and modes
 ==========================

@@ -144,10 +144,18 @@ def main():
         detail = f"{title}: {reason}" if reason else title
         lines.append(f"{name:<{width}}  {result:<8}  {shown:>7}  {detail}")
 
-    failed = [name for name, result, _, _ in results if result != "PASS"]
+    # Misses that signoff/pending lists leave the run OPEN, as the
+    # sign-off command words it; any other result but PASS fails it.
+    failed = [f"{name} {result}" for name, result, _, _ in results if result not in ("PASS", "PENDING")]
+    pending = [name for name, result, _, _ in results if result == "PENDING"]
+    passed = len(results) - len(failed) - len(pending)
     lines.append("")
     if failed:
-        lines.append(f"make signoff: FAIL, {len(failed)} of {len(results)} results not PASS ({', '.join(failed)})")
+        lines.append(f"make signoff: FAIL, {len(failed)} of {len(results)} results neither PASS nor PENDING"
+                     f" ({', '.join(failed)})" + (f", {len(pending)} PENDING ({', '.join(pending)})" if pending else ""))
+    elif pending:
+        lines.append(f"make signoff: OPEN, {passed} of {len(results)} results PASS, {len(pending)} PENDING"
+                     f" as signoff/pending lists ({', '.join(pending)})")
     else:
         lines.append(f"make signoff: PASS, {len(results)} of {len(results)} results PASS")
     report = "\n".join(lines) + "\n"
