@@ -163,6 +163,21 @@ proc time_outputs_as_signoff {} {
   }
 }
 
+# Hold repair in the functional mode. Where the level asks for it, the
+# output ports are left out: their budgets end at a register of the
+# level's own tree, and the repair padded them with buffers that
+# sign-off's hold does not ask for (see idm_top.tcl).
+proc repair_func_hold {margin} {
+  set skip [expr {[info exists ::hold_repair_skips_outputs] && $::hold_repair_skips_outputs}]
+  if {$skip} {
+    set_false_path -hold -to [all_outputs]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$skip} {
+    unset_path_exceptions -hold -to [all_outputs]
+  }
+}
+
 # Shift-mode hold on the chains. Functional ends are left to mode func,
 # whose repair has already run: here they would be padded against the
 # shift constraints and cost setup in func.

@@ -155,7 +155,7 @@ repair_design
 detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_func_hold $hold_margin
 
 repair_shift_hold $hold_margin -placement
 

@@ -245,6 +245,14 @@ set setup_margin          5
 set flow_max_transition   300
 set hold_margin           12
 
+# The LLR outputs leave the east column with a 0 ps hold budget against
+# the mean clock arrival. The repair at global route still put four to
+# six hold buffers on 620 of the 640 LLR lanes (run N1), about 150 ps
+# at SS on paths that end 320 ps before the edge, and sign-off read
+# +141 ps of hold at FF on such a lane with them. The outputs are left
+# out of the flow's hold repair, and sign-off judges their hold.
+set hold_repair_skips_outputs 1
+
 # The repair on routed wires times by a quick extraction, which read a
 # prior lane to a west slice 40 ps better than the full one (run M3).
 # The top therefore repairs setup once more on the full extraction.

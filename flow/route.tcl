@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_func_hold $hold_margin
 repair_shift_hold $hold_margin -global_routing
 
 detailed_placement
@@ -94,7 +94,7 @@ repair_design
 if {[info exists late_setup_repair] && $late_setup_repair} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_func_hold $hold_margin
 if {$late_global_route} {
   global_route -end_incremental
 }
