@@ -27,7 +27,11 @@ reading of the specification change for release 1.1, which first moved
 each slice's prior lane register into the slice to balance the scan
 chains. They were answered in the specification before the RTL was
 changed. Findings 29 and 30 come from the two project checks that
-release run REL11 missed, and were answered in release 1.1.1.
+release run REL11 missed, and were answered in release 1.1.1. Findings 31 to 36
+come from a reading of the outline of release 1.2 (specification,
+sections 12 and 13) against the requirements, made before its layout
+runs. None broke the outline. Each was answered in the specification or
+the flow before run N1.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +353,60 @@ release run REL11 missed, and were answered in release 1.1.1.
        vertical channel, each east-slice scan port at the foot nearer its
        slice pin (specification, section 12).
      - the crosstalk check's top_wires section: runs M2 and REL12.
+   * - 31
+     - The top takes each scan input of a slice to the foot nearer its
+       pin, by chain number, but the slice left its scan pins to the pin
+       placer's name order (REL12: inputs of chains 6 to 9 at the east
+       end, the rest at the west end). On a shorter edge the point where
+       that order wraps was not fixed.
+     - medium
+     - The slice holds the inputs of chains 0 to 5 and 10 to 23 at 0.5 to
+       12 um and those of chains 6 to 9 at 180.5 to 185.3 um of its
+       control edge.
+     - the crosstalk check's top_wires section and the top's router
+       markers: runs N1 and REL13.
+   * - 32
+     - The table of predicted utilization said that every side lands in
+       the 62% +- 1 band, but only the tree and routed stages do
+       (185.856 um: 56.8% at the floorplan, 59.8% at placement).
+     - medium
+     - The band is stated for the routed slice, as the floorplan check
+       judges it.
+     - check-floorplan: runs N1 and REL13.
+   * - 33
+     - The east-edge pin budget was given at the 0.5 um pin distance
+       (154 um), but the pin placer sets the pins three M6 periods
+       (0.576 um) apart: the 308 pins span 176.8 um of the 185.856 um
+       edge.
+     - low
+     - Section 13 gives 0.576 um and 176.8 um, and names the east edge as
+       the limit on a further shrink (about 178 um).
+     - the slice's pin placement in run N1.
+   * - 34
+     - The specification placed every west-slice scan port under the
+       west column and every east-slice port at its nearer foot, while
+       the flow sends the inputs of chains 6 to 9 of the west slices to
+       the vertical channel and splits the east slices' outputs for load
+       (scan_out[32] stands 99.6 um from the channel foot and 86.9 um from
+       the east column's).
+     - low
+     - Section 12 states the flow's rule: inputs to the nearer foot,
+       the east slices' outputs split to share the crowded channel.
+     - the top's pin placement in runs N1 and REL13.
+   * - 35
+     - The east store columns move 2.322 um west (43 sites), not
+       2.304 um, and the register column of idm_soft's input register
+       was moved by the latter.
+     - low
+     - Section 13 gives 2.322 um. The register column (153.7 to
+       165.7 um) stays inside the row piece between the columns
+       (151.8 to 165.8 um).
+     - the slice's placement in run N1.
+   * - 36
+     - One bump per rail every 40 um cannot land on straps of one rail,
+       which repeat every 5.6 um: the bumps of a rail stand 39.2 or
+       44.8 um apart in x.
+     - low
+     - Section 13 states that each bump lands on the M9 strap of its rail
+       nearest to its point of the 40 um grid.
+     - make check-bump-sources and the ir item: runs N1 and REL13.
