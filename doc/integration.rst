@@ -10,7 +10,9 @@ Grasmere-IDM iterative demapper: integration
 1 Block
 =======
 
-The block is delivered as a hard macro of 461.32 x 396.32 um. It is the
+The block is delivered as a hard macro of 461.32 x 396.32 um (release
+1.1.1; the outline of release 1.2, 456.712 x 391.712 um, is laid out but
+not yet signed off, specification section 13). It is the
 top level (``idm_top``) with its four hardened slices (``u_slice0`` to
 ``u_slice3``), two staging macros and 32 store macros inside. Signals are
 routed on M1 to M7, and M8 and M9 carry the block's supply mesh, whose

@@ -52,9 +52,13 @@ signoff_layout = $(signoff_make) route gds && \
   done && echo "layout: every file written"
 
 # $(call signoff_run,LEVEL)
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs. The
+# sign-off command refuses --record beside --release, since a release
+# run compares its figures with the record, so a release run records
+# nothing and must follow a recorded one (run REL13 stopped there).
 SIGNOFF_FLAGS ?=
-signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
+signoff_record = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
+signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(signoff_record) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff check-scan-chains
 

@@ -67,6 +67,10 @@ M3     3ac1c8d  idm_top    routed         -14.8     -0.02     0      884       0
 M4     4ff4082  idm_top    routed         0         0         0      884       0    3,432 um2   r16_flat_closure
 REL12  4ff4082  idm_slice  sign-off       +4.0      0         +11.3  15        0    9,477 um2   r17_release
 REL12  4ff4082  idm_top    sign-off       +2.7      0         +14.0  884       0    3,146 um2   r17_release
+N1     35796a1  idm_slice  routed         +4.1      0         +11.4  11        0    9,567 um2   r18_outline_62
+N1     35796a1  idm_top    routed         -0.6      0         +14.1  552       0    3,389 um2   r18_outline_62
+N2     5e5b718  idm_top    routed         +4.9      0         +12.4  552       0    3,036 um2   r18_outline_62
+REL13  fc5ee93  both       make signoff   n/r       n/r       n/r    11 / 552  0    as N2       r18_outline_62
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
