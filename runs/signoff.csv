@@ -1,31 +1,31 @@
 name,figure,value
 idm_slice,bench_line_symbols_per_kcycle,5333
 idm_slice,bench_loaded_turnaround_cycles,295
-idm_slice,cell_area_um2,9477.23
-idm_slice,core_area_um2,34546.9
-idm_slice,die_area_um2,35404.2
+idm_slice,cell_area_um2,9429.54
+idm_slice,core_area_um2,33718.9
+idm_slice,die_area_um2,34542.5
 idm_slice,excepted_endpoints,0
 idm_slice,exceptions,2
-idm_slice,hold_slack_ns,0.011274
+idm_slice,hold_slack_ns,0.011393
 idm_slice,period_ns,0.714
-idm_slice,power_mw,93.6779
-idm_slice,setup_slack_ns,0.003993
+idm_slice,power_mw,93.8034
+idm_slice,setup_slack_ns,0.004095
 idm_slice,synth_cells,52417
 idm_slice,timed_endpoints,39304
-idm_slice,wire_length_um,443649
+idm_slice,wire_length_um,444036
 idm_top,bench_line_symbols_per_kcycle,5333
 idm_top,bench_loaded_turnaround_cycles,295
 idm_top,bench_turnaround_cycles,32
-idm_top,cell_area_um2,3145.62
-idm_top,core_area_um2,180856
-idm_top,die_area_um2,182830
+idm_top,cell_area_um2,2753.32
+idm_top,core_area_um2,176962
+idm_top,die_area_um2,178900
 idm_top,excepted_endpoints,104
 idm_top,exceptions,14
-idm_top,hold_slack_ns,0.01402
+idm_top,hold_slack_ns,0.012378
 idm_top,max_delays_ns,0.714
 idm_top,period_ns,0.714
-idm_top,power_mw,423.858
-idm_top,setup_slack_ns,0.002691
+idm_top,power_mw,423.143
+idm_top,setup_slack_ns,0.004903
 idm_top,synth_cells,8063
 idm_top,timed_endpoints,17146
-idm_top,wire_length_um,561968
+idm_top,wire_length_um,555960
