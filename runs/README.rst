@@ -71,6 +71,8 @@ N1     35796a1  idm_slice  routed         +4.1      0         +11.4  11        0
 N1     35796a1  idm_top    routed         -0.6      0         +14.1  552       0    3,389 um2   r18_outline_62
 N2     5e5b718  idm_top    routed         +4.9      0         +12.4  552       0    3,036 um2   r18_outline_62
 REL13  fc5ee93  both       make signoff   n/r       n/r       n/r    11 / 552  0    as N2       r18_outline_62
+REL14  f014adf  idm_slice  sign-off       +4.1      0         +11.4  11        0    9,430 um2   r19_release
+REL14  f014adf  idm_top    sign-off       +4.9      0         +12.4  552       0    2,753 um2   r19_release
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -107,4 +109,7 @@ anew (run record R16). M1 to M3 ran working copies on the commit given,
 with pin and repair settings that were changed before M4; M1 was
 stopped after its first global route, whose overflow it gives. REL12
 is the release run of 1.1.1 (run record R17), which rebuilt REL11's
-slice and M4's top byte for byte.
+slice and M4's top byte for byte. N1 and N2 laid out the outline of release 1.2 (run
+record R18); REL13 was a first release run of it, whose two sign-off
+steps stopped at once. REL14 is the release run of 1.2 (run record R19),
+which rebuilt N2's layout byte for byte.
