@@ -364,7 +364,7 @@ the flow before run N1.
        12 um and those of chains 6 to 9 at 180.5 to 185.3 um of its
        control edge.
      - the crosstalk check's top_wires section and the top's router
-       markers: runs N1 and REL13.
+       markers: runs N1, REL13 and REL14.
    * - 32
      - The table of predicted utilization said that every side lands in
        the 62% +- 1 band, but only the tree and routed stages do
@@ -372,7 +372,7 @@ the flow before run N1.
      - medium
      - The band is stated for the routed slice, as the floorplan check
        judges it.
-     - check-floorplan: runs N1 and REL13.
+     - check-floorplan: runs N1, REL13 and REL14.
    * - 33
      - The east-edge pin budget was given at the 0.5 um pin distance
        (154 um), but the pin placer sets the pins three M6 periods
@@ -392,7 +392,7 @@ the flow before run N1.
      - low
      - Section 12 states the flow's rule: inputs to the nearer foot,
        the east slices' outputs split to share the crowded channel.
-     - the top's pin placement in runs N1 and REL13.
+     - the top's pin placement in runs N1, REL13 and REL14.
    * - 35
      - The east store columns move 2.322 um west (43 sites), not
        2.304 um, and the register column of idm_soft's input register
@@ -409,4 +409,4 @@ the flow before run N1.
      - low
      - Section 13 states that each bump lands on the M9 strap of its rail
        nearest to its point of the 40 um grid.
-     - make check-bump-sources and the ir item: runs N1 and REL13.
+     - make check-bump-sources and the ir item: runs N1, REL13 and REL14.

@@ -10,9 +10,10 @@ Grasmere-IDM iterative demapper: integration
 1 Block
 =======
 
-The block is delivered as a hard macro of 461.32 x 396.32 um (release
-1.1.1; the outline of release 1.2, 456.712 x 391.712 um, is laid out but
-not yet signed off, specification section 13). It is the
+The block is delivered as a hard macro of 456.712 x 391.712 um (release
+1.2; release 1.1.1 was 461.32 x 396.32 um). Each slice is 185.856 x
+185.856 um (was 188.16 um), an outline derived for 62% utilization in
+specification section 13. It is the
 top level (``idm_top``) with its four hardened slices (``u_slice0`` to
 ``u_slice3``), two staging macros and 32 store macros inside. Signals are
 routed on M1 to M7, and M8 and M9 carry the block's supply mesh, whose
@@ -22,6 +23,16 @@ on the south edge (interface, section 1). No south pin lies under a
 slice: APB, pclk, resets and most scan ports are under the west column,
 clk and the east slices' scan ports at the foot of the vertical channel
 and under the east column (specification, section 12).
+
+The abstract of release 1.2 (``idm_top.lef`` of release run REL14) is a
+CLASS BLOCK macro of SIZE 456.712 BY 391.712 with 1,717 signal pins:
+259 on the west edge and 1,164 on the east edge, on M6, and 294 on the
+south edge, on M5. VDD and VSS are pins on the M9 straps. The slice's
+abstract (``idm_slice.lef``) is SIZE 185.856 BY 185.856 with 511 signal
+pins: 132 on its west edge and 308 on its east edge on M6, and 71 on its
+control edge on M5, with VDD and VSS on its M6 straps. The pin count
+and sides are those of release 1.1.1; the positions moved with the
+shorter edges (specification, sections 12 and 13).
 
 2 Views
 =======
@@ -93,8 +104,8 @@ extraction refuses has no SPEF, and the hand-off then fails on that file.
 The chain order (section 7) and the behavioural models of the macros
 (sim/) are not in the folder.
 
-In release 1.1.1 the folder was built by release run REL12 (a clean
-checkout of commit 4ff4082) and holds 70 files, 560.5 MB, whose manifest
+In release 1.2 the folder was built by release run REL14 (a clean
+checkout of commit f014adf) and holds 70 files, 552.2 MB, whose manifest
 is committed as runs/handoff_manifest.txt. The views of the block are
 listed below with their sizes; the restricted libraries take the other
 52 files.
@@ -102,30 +113,30 @@ listed below with their sizes; the restricted libraries take the other
 =======================  =============  ===========================================
 File                     Size (bytes)   Note
 =======================  =============  ===========================================
-``idm_top.gds``          214,353,012    slices and cells merged in
-``idm_top.lef``          11,455,746
-``idm_top_SS.lib``       4,406,099
-``idm_top_TT.lib``       4,357,801
-``idm_top_FF.lib``       4,409,135
-``idm_top.v``            2,620,822
-``idm_top.spef``         68,286,502     every corner
-``idm_top_func.sdc``     738,839
-``idm_top_shift.sdc``    726,174
-``idm_slice.gds``        112,484,094
-``idm_slice.lef``        2,526,083
-``idm_slice_SS.lib``     1,342,927
-``idm_slice_TT.lib``     1,355,020
-``idm_slice_FF.lib``     1,345,983
-``idm_slice.v``          8,059,860
-``idm_slice.spef``       73,330,946     every corner
+``idm_top.gds``          209,782,938    slices and cells merged in
+``idm_top.lef``          11,362,760
+``idm_top_SS.lib``       4,502,791
+``idm_top_TT.lib``       4,490,490
+``idm_top_FF.lib``       4,565,844
+``idm_top.v``            2,230,916
+``idm_top.spef``         66,909,362     every corner
+``idm_top_func.sdc``     739,649
+``idm_top_shift.sdc``    723,720
+``idm_slice.gds``        110,029,126
+``idm_slice.lef``        2,486,615
+``idm_slice_SS.lib``     1,342,617
+``idm_slice_TT.lib``     1,356,040
+``idm_slice_FF.lib``     1,343,334
+``idm_slice.v``          7,998,141
+``idm_slice.spef``       73,685,291     every corner
 ``cell_list.py``         20,808
-``model_compare.txt``    7,142
+``model_compare.txt``    7,129
 =======================  =============  ===========================================
 
 2.2 Models against the layout
 -----------------------------
 
-``model_compare.txt`` of release run REL12 (committed as
+``model_compare.txt`` of release run REL14 (committed as
 runs/model_compare.txt) compares each model with its own level, routed
 netlist and SPEF, at its ports, both timed with the level's derates.
 The largest difference at each corner is listed below, model minus
@@ -135,24 +146,27 @@ clock-to-output figure means that the model is the more pessimistic.
 =====  ======  ===========================================  ===========================================
 Level  Corner  Largest difference                           Where
 =====  ======  ===========================================  ===========================================
-slice  SS      -0.88 (clock to output, early)               llr_data[71]
-slice  TT      -0.74 (clock to output, early)               llr_data[71]
-slice  FF      -0.59 (clock to output, late)                llr_data[139]
-top    SS      -10.47 (clock to output, early)              llr_tag[1]
-top    TT      -7.71 (clock to output, early)               llr_tag[1]
-top    FF      +4.96 (input setup)                          apb_pwdata[0]
+slice  SS      -1.01 (clock to output, early)               llr_data[25]
+slice  TT      -0.68 (clock to output, early)               llr_data[1]
+slice  FF      -0.56 (clock to output, early)               llr_data[2]
+top    SS      -12.02 (clock to output, early)              llr_pass[1]
+top    TT      -8.55 (clock to output, early)               llr_pass[1]
+top    FF      -5.89 (clock to output, early)               llr_pass[1]
 =====  ======  ===========================================  ===========================================
 
-The largest difference of all is 10.47 ps, on the top's SS model, whose
-early clock-to-output of llr_tag[1] is shorter than the routed top's,
-which errs toward the pessimistic side for hold at the chip. The top's
-largest input difference, +9.02 ps at SS on apb_pwdata[0], also errs
-toward the pessimistic side. The slice's models agree with the slice
-alone within a picosecond, and inside the top the flat timing check
-reads the same worst slacks through the models as through the slices'
-netlists within 0.6 ps (section 9.5). Every figure of the table is an
-estimate: the slices' models and both levels' paths to and from the
-stores rest on the SRAM macros' typical-only views (section 2.3).
+The largest difference of all is 12.02 ps, on the top's SS model, whose
+early clock-to-output of llr_pass[1] is shorter than the routed top's,
+which errs toward the pessimistic side for hold at the chip (release
+1.1.1: 10.47 ps on llr_tag[1]). The top's largest input difference,
++5.18 ps at SS on apb_pwdata[6], also errs toward the pessimistic side.
+The slice's models agree with the slice alone within 1.01 ps; their
+late clock-to-output is up to 0.92 ps shorter than the slice's (SS,
+llr_data[25]), the one optimistic figure, which the flat timing check
+covers. Inside the top the flat timing check reads the same worst
+slacks through the models as through the slices' netlists within
+0.32 ps (section 9.5). Every figure of the table is an estimate: the
+slices' models and both levels' paths to and from the stores rest on
+the SRAM macros' typical-only views (section 2.3).
 
 2.3 Estimates
 -------------
@@ -201,11 +215,11 @@ every step passed, with OPEN when the only steps not passed are
 PENDING, and with FAIL otherwise, and only FAIL ends ``make signoff``
 with an error. ``make signoff`` also runs
 ``check-bump-sources`` after the layout, which compares the top's bump
-feed points with the routed top (section 5). In release run REL12 every
-step passed but check-floorplan, PENDING for the listed utilization
-miss (section 10). Its summary closed with FAIL, because a PENDING step
-then counted as not passed (runs/make_signoff_summary.txt), and the
-same step logs now close with OPEN.
+feed points with the routed top (section 5). In release run REL14 all
+15 steps passed, check-floorplan included, and the summary closed with
+PASS (runs/make_signoff_summary.txt). In release 1.1.1 (run REL12) every
+step but check-floorplan passed, which was PENDING for the listed
+utilization miss.
 
 3 Clocks, resets and modes
 ==========================
@@ -236,14 +250,14 @@ a lockup latch sits at each change of clock in a chain (section 7).
 ------------------------
 
 clk enters on the south edge at the foot of the vertical channel
-(x = 253.16 um). The top's tree rises to the block's centre and branches
+(x = 250.812 um; 253.16 um in release 1.1.1). The top's tree rises to the block's centre and branches
 along the horizontal channel to each slice's clock pin, in the middle of
 the slice's control edge. The top's tree is built against the slice's
 insertion (specification, section 12). It reaches the slices' clock pins
 earlier than the top's own registers by the insertion that the slice's
 timing model gives, so that the registers on both sides of each slice
 boundary are clocked together. The slice's mean insertion in release
-run REL12 is 269.7 ps at SS (section 9.5). The boundary clock check of section 9.2
+run REL14 is 264.9 ps at SS (section 9.5). The boundary clock check of section 9.2
 measures the result.
 
 3.3 Resets
@@ -271,7 +285,7 @@ sym_ready and pri_ready stay low until it has arrived. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of
-release run REL12 (runs/make_signoff_summary.txt, step gatesim-reset), with
+release run REL14 (runs/make_signoff_summary.txt, step gatesim-reset), with
 presetn released 38.4 ns after rst_n,
 sym_ready rose 93 clk cycles after the core's release, and no control
 output was unknown after reset. llr_data and scan_out may be unknown
@@ -356,10 +370,11 @@ check-bump-sources`` fails where it differs from the layout.
 
 The top's grid, whose settings are listed below, runs from the M9
 straps through M8 and M7 to the slices' M6 straps. The analysis draws
-each slice's current at the middle of each of its M6 pin straps, 94.068
-um from the slice's west edge. M7 therefore sets a VSS and a VDD strap
+each slice's current at the middle of each of its M6 pin straps, 92.907
+um from the slice's west edge (94.068 um in release 1.1.1). M7 therefore sets a VSS and a VDD strap
 0.308 um either side of that line over every slice, with its pitch a
-36th of the 198.144 um step between the slice columns.
+36th of the 195.84 um step between the slice columns (198.144 um in
+release 1.1.1, when the M7 pitch was 5.504 um at an offset of 4.072 um).
 
 =====  =====  ========  =========  ========  ==============================
 Layer  Width  Spacing   Pitch per  Offset    Use
@@ -367,38 +382,40 @@ Layer  Width  Spacing   Pitch per  Offset    Use
 =====  =====  ========  =========  ========  ==============================
 M9     1.60   1.20      5.60       2.00      vertical, bump landings, pins
 M8     1.60   1.20      5.60       2.00      horizontal
-M7     0.544  0.072     5.504      4.072     vertical, to the slices' M6
+M7     0.544  0.072     5.44       4.639     vertical, to the slices' M6
 M6     0.288  2.40      5.376      0.072     horizontal, top's rows only
 M5     0.12   2.58      5.40       0.30      vertical, top's rows only
 =====  =====  ========  =========  ========  ==============================
 
-The figures of release run REL12 are listed below. The release 1.0
+The figures of release run REL14 are listed below. The release 1.0
 mesh (M7 at 5.04 um, M8 and M9 at 10.08 um) read 2.74% on VDD with the
 same bumps and failed the top's share (run records R12 and R13).
 
 =====  =====  ==========================  ============  =======  ==============================
 Level  Mode   Condition                   Drop          Limit    Run
 =====  =====  ==========================  ============  =======  ==============================
-top    func   typical corner, bumps       1.35% VDD     2.5%     sign-off ir item, release run
-              every 40 um per rail        (9.5 mV of             REL12
-                                          0.7 V),
-                                          1.23% VSS
-top    shift  25% toggle, SS, slices as   0.68% VDD,    2.5%     ``make check-ir-shift``,
-              macros of 43.3 mW each,     0.67% VSS              release run REL12
+top    func   typical corner, bumps       1.33% VDD,    2.5%     sign-off ir item, release run
+              every 40 um per rail        1.39% VSS              REL14
+                                          (9.75 mV of
+                                          0.7 V)
+top    shift  25% toggle, SS, slices as   0.69% VDD,    2.5%     ``make check-ir-shift``,
+              macros of 43.4 mW each,     0.72% VSS              release run REL14
               bumps every 40 um
-slice  func   typical corner, M6 pins     0.45% VDD,    0.5%     sign-off ir item, release run
-              fed along their length      0.49% VSS              REL12
-                                          (3.4 mV)
+slice  func   typical corner, M6 pins     0.40% VDD,    0.5%     sign-off ir item, release run
+              fed along their length      0.39% VSS              REL14
+                                          (2.8 mV)
 slice  shift  25% toggle, SS              0.12% VDD,    0.5%     ``make check-ir-shift``,
-                                          0.13% VSS              release run REL12
+                                          0.12% VSS              release run REL14
 top    func   release 1.0 mesh, bumps     2.74% VDD,    2.5%     sign-off ir item, run G0
               every 40 um per rail        2.25% VSS              (run record R13)
 =====  =====  ==========================  ============  =======  ==============================
 
-With the slice's own drop the block reaches 1.76% on VDD and 1.71% on
+With the slice's own drop the block reaches 1.73% on VDD and 1.78% on
 VSS at 40 um bumps, against the 3% limit. The slice's functional drop
-on VSS leaves 0.01 points of its 0.5% share, so a slice at a higher
-activity than the sign-off's workload may exceed it. The top's figure
+leaves 0.10 points of its 0.5% share (release 1.1.1 left 0.01 on VSS),
+so a slice that draws more than about 1.25 times the sign-off
+workload's current may exceed it. The top's peaks stand on the south slices'
+supply lines, where the analysis draws their current. The top's figure
 at a slice is taken on the line where the analysis draws that slice's
 current, not where its cells draw it. Bumps offset from the pattern
 above were not analysed.
@@ -425,18 +442,18 @@ reserved M6 tracks and any wire on M7 or above, on a slice shape on a
 reserved track, on a failed session and on a missing section (run
 record R09, section 6).
 
-In release run REL12 the top's global routing has no capacity on M6 and
+In release run REL14 the top's global routing has no capacity on M6 and
 M7 over the slices, no south pin lies under a slice (section 1), and no
 top wire lies over a slice, so ``make check-crosstalk`` passes. In
 release run REL11 seven wires from scan pins under the south slices ran
 on M7 over them, and the check failed (run record R16). The same check shows why the tracks must stay empty. With a wire
-on every one of the 840 free reserved tracks of REL12's slice, the slice
-would miss setup at SS in mode func by 90.4 ps on 614 endpoints (worst at
-the prior inputs, which now take 70% of the cycle from the top) and hold
-by up to 28.9 ps; that case is not judged while the top keeps off the
-tracks. In run F5 the same case missed setup by 81.4 ps and in REL2 by
-50.3 ps (run record
-R09). The reserved tracks can carry the top's buses only after the
+on every one of the 830 free reserved tracks of REL14's slice, the slice
+would miss setup at SS in mode func by 126.8 ps on 576 endpoints and
+hold by up to 35.8 ps; that case is not judged while the top keeps off
+the tracks. In REL12's larger slice (840 free tracks) the same case
+missed setup by 90.4 ps on 614 endpoints and hold by up to 28.9 ps, in
+run F5 setup by 81.4 ps and in REL2 by 50.3 ps (run record R09). Which
+paths set the larger REL14 figure was not read. The reserved tracks can carry the top's buses only after the
 slice is closed against them.
 
 Chip wires over the block are outside this analysis. The top's abstract
@@ -449,7 +466,7 @@ mesh, so no chip signal should be routed over the block.
 Scan is full, with clock gating, and the chip's decompressor sees 104
 chains. scan_en, scan_in and scan_out are never registered inside the
 block. scan_en is a buffer tree, timed in mode shift and held at 0 in
-mode func. The chains are listed below (stitch of release run REL12).
+mode func. The chains are listed below (stitch of release run REL14).
 
 =======  ======  ==========  ==================================  ====================
 Level    Chains  Length      Ports                               Clocks
@@ -487,7 +504,7 @@ hand-off folder does not hold.
 The chains shift at 100 MHz on both clocks, with the scan ports' budget
 of 4 ns (section 4). The IR drop in shift assumes that every input and
 register output toggles at 25% of the shift clocks (section 9.3). In
-release run REL12 the gate-level shift simulation passed through all 104
+release run REL14 the gate-level shift simulation passed through all 104
 chains (runs/make_signoff_summary.txt, step gatesim-scan). The chains are inserted in the layout, so the
 equivalence proofs of the routed netlists hold scan_en at 0 and leave
 the chains out. The shift simulation alone covers them.
@@ -605,36 +622,44 @@ shift power from the slice's report.
 9.5 Results
 -----------
 
-The figures of release run REL12 (runs/checks_layout.txt) are listed
+The figures of release run REL14 (runs/checks_layout.txt) are listed
 below. Every part of the three checks passed. Through the slices'
 timing models the flat timing sessions read the same worst slacks
-within 0.6 ps (+4.71 ps setup in mode func at SS, +14.35 ps hold at
-FF); release run REL11's models had read the slices' inputs up to 24 ps
-too well (run record R16).
+within 0.32 ps (+5.75 ps setup in mode func at SS, +12.75 ps hold at
+FF, +56.60 ps hold across the slice pins at FF against the flat
++56.48 ps). Each model is written in a session that loads its own
+corner alone, so the FF model carries the fast clock-to-output; release
+run REL11's models had read the slices' inputs up to 24 ps too well
+(run record R16).
 
 ============================================  =========  =========  =========
-Figure, release run REL12                     SS         TT         FF
+Figure, release run REL14                     SS         TT         FF
 ============================================  =========  =========  =========
-slice insertion from clk pin, min (ps)        254.85     188.72     150.86
-slice insertion from clk pin, mean (ps)       269.65     201.39     162.19
-slice insertion from clk pin, max (ps)        291.79     222.93     183.30
-top tree at the slices' clk pins, min (ps)    198.91     149.62     121.49
-top tree at the slices' clk pins, max (ps)    205.13     155.40     126.86
-top boundary registers, mean (ps)             474.84     355.23     286.43
-boundary clock, spread of means (ps)          7.37       6.03       5.53
-flat setup, func, overall (ps)                +4.93      n/m        +154.02
-flat setup, func, through slice pins (ps)     +6.01      n/m        +303.54
-flat hold, func, overall (ps)                 +33.59     n/m        +13.78
-flat hold, func, through slice pins (ps)      +153.02    n/m        +62.77
-flat setup, shift, overall (ps)               +196.53    n/m        +455.47
-flat hold, shift, overall (ps)                +33.59     n/m        +13.78
-slice shift power (mW, 38.00 in stores)       43.27
-top shift power (mW, slices as macros)        190.72
+slice insertion from clk pin, min (ps)        248.66     182.09     143.88
+slice insertion from clk pin, mean (ps)       264.86     197.02     158.44
+slice insertion from clk pin, max (ps)        290.22     221.64     182.44
+top tree at the slices' clk pins, min (ps)    193.69     146.72     119.81
+top tree at the slices' clk pins, max (ps)    198.20     150.94     123.86
+top boundary registers, mean (ps)             459.84     345.01     279.16
+boundary clock, spread of means (ps)          4.75       4.39       4.17
+flat setup, func, overall (ps)                +5.47      n/m        +185.32
+flat setup, func, through slice pins (ps)     +24.64     n/m        +320.46
+flat hold, func, overall (ps)                 +36.73     n/m        +12.75
+flat hold, func, through slice pins (ps)      +149.00    n/m        +56.48
+flat setup, shift, overall (ps)               +209.28    n/m        +461.96
+flat hold, shift, overall (ps)                +36.73     n/m        +12.75
+slice shift power (mW, 38.00 in stores)       43.44
+top shift power (mW, slices as macros)        191.27
 shift drop, slice, VDD (% of 0.63 V)          0.12
-shift drop, slice, VSS (% of 0.63 V)          0.13
-shift drop, top at the bumps, VDD (%)         0.68
-shift drop, top at the bumps, VSS (%)         0.67
+shift drop, slice, VSS (% of 0.63 V)          0.12
+shift drop, top at the bumps, VDD (%)         0.69
+shift drop, top at the bumps, VSS (%)         0.72
 ============================================  =========  =========  =========
+
+Release run REL12 (release 1.1.1) read, at SS: slice mean insertion
+269.65 ps, spread 7.37 ps, flat setup +4.93 ps overall and +6.01 ps
+through the slice pins; at FF: flat hold +13.78 ps overall and
++62.77 ps through the slice pins.
 
 n/m: not measured; the flat check times setup and hold at SS and FF
 only, and the boundary clock check also at TT.
@@ -642,35 +667,37 @@ only, and the boundary clock check also at TT.
 10 Open items
 =============
 
-The items below are open in release 1.1.1. The slice's utilization is
-listed in signoff/pending with its figure, and ``make signoff`` reports
-it as PENDING. The mutant survivors are those of the notes of the
+The items below are open in release 1.2. signoff/pending is empty:
+release 1.1.1's utilization miss is closed by the new outline (62.1%,
+release run REL14). The mutant survivors are those of the notes of the
 idm_top testbench (tb/README.rst, section 5), which no bench run shows
 and no proof covers. The equivalence checker found each of them to
 reach its module's ports or a store's pins, so the reasoning that no
-port of the block can show them stands unproved.
+port of the block can show them stands unproved. The bench is the same
+as in release 1.1.1 and was not changed for this release.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
-slice utilization   60.8% routed                                62% +- 1 point   release run REL12
 mutant survivors    top14 (staging first-beat flag), top103     a test or a      sign-off of both levels in
-                    (backward burst read at step 1), top106     proof each       release run REL12; run MUT1
+                    (backward burst read at step 1), top106     proof each       release run REL14
                     (forward write not waiting for the burst),
                     slice6 (correlation block-end flag without
                     its reset)
 ==================  ==========================================  ===============  ============================
 
 Survivor top8 (the LLR buffer's entry tag loaded in the first cycles of
-a core reset) of release run REL12 is caught since then by the bench
-run ``corerst`` (run MUT1, the sign-off command's bench and mutant items
-on commit 6d6e5d3; tb/README.rst, section 5.1), with the RTL unchanged.
+a core reset) of release run REL12 is caught by the bench run
+``corerst`` (tb/README.rst, section 5.1); in release run REL14 the top
+scores 29 of 30 mutants (96.7%).
 
-Release 1.1's flat timing miss and its wires over the south slices are
-closed in release 1.1.1 (run record R16). The setup margins across the
-boundary stay small: +6.01 ps flat through the slice pins, +2.7 ps at
-the top's LLR output ports in its sign-off, and +4.0 ps on the slice's
-prior inputs.
+The setup margins stay small: +4.1 ps on the slice's prior
+start-of-frame input and +4.9 ps on a prior input port of the top, in
+their sign-off runs. The flat view through the slice pins reads
++24.64 ps (+6.01 ps in release 1.1.1), and the top's output ports
++77.9 ps (+2.7 ps). The worst hold, +12.4 ps at the top and +12.75 ps
+flat, is a scan hop inside the top's prior input register, repaired to
+the flow's 12 ps hold margin.
 
 The points below are not covered by any analysis of the block.
 
