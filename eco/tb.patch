@@ -34,12 +34,12 @@
 +This bench belongs to ECO 1. Release 1.2 keeps rtl/, model/ and tb/ as
 +they are, and the ECO is applied to a copy of them as three patches:
 +eco/rtl.patch, eco/model.patch and eco/tb.patch. ECO 1 limits the
-+extrinsic LLRs E0 and E1 (specification, section 4.7 Demapper) to -15 to
-++15 instead of -16 to +15, because the decoder takes each LLR as a sign and
-+a 4-bit magnitude. It also sets the revision byte of the ID register to
-+0x02, so ID reads 0x4944_4D02 where release 1.2 reads 0x4944_4D01. The
-+specification and the interface document still give the range and ID of
-+release 1.2.
++extrinsic LLRs E0 and E1 (specification, section 4.7 Demapper) to the
++range -15 to +15 instead of -16 to +15, because the decoder takes each LLR
++as a sign and a 4-bit magnitude. It also sets the revision byte of the ID
++register to 0x02, so ID reads 0x4944_4D02 where release 1.2 reads
++0x4944_4D01. The specification and the interface document still give the
++range and ID of release 1.2.
 +
 +6.1 Changes against release 1.2
 +-------------------------------
