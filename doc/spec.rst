@@ -380,6 +380,11 @@ burst. The write then waits in a one-word buffer. Forward writes come at
 most once every 16 cycles and the burst lasts 16 cycles, so the buffer is
 enough and the backward recursion never waits.
 
+No forward write reaches u_fwd in a cycle of the read burst, and a word of
+u_fwd is read only after a write since its last read. The burst therefore
+reads each block of its stream, block 15 included, only once the forward
+recursion has written it.
+
 A staging macro is written or read, never both in one cycle. One macro
 fills while the other is read to two slices at 4 symbols a cycle each.
 
@@ -477,9 +482,11 @@ Each input of the symbol port lands in a register at its pin, and the
 framing acts on the registered beat in the next cycle.
 A staging macro accepts frames only while empty or filling. When full, it
 is read to its two slices, one word a cycle alternately for each frame, at
-128 bits a cycle to each slice. The group takes the lowest free tag when
-u_stage0's read starts. sym_ready is low while the macro that the next
-beat needs is not accepting, during a core reset, and until the
+128 bits a cycle to each slice. Each slice receives its frame as 256 load
+beats, the first with ld_sof, and no load beat reaches a slice between
+frames. The group takes the lowest free tag when u_stage0's read starts.
+sym_ready is low while the macro that the next beat needs is not
+accepting, during a core reset, and until the
 configuration has arrived after one. Because the beat in the input
 register is framed one cycle after it was taken, sym_ready looks one beat
 further ahead: while the frame in progress holds 127 beats, counting the
@@ -570,6 +577,11 @@ to its prior store. That write is harmless, because a reset frees every
 slot and stores are not cleared. The presetn length covers the two synchronizer stages and
 two cycles of margin. An access in the first cycle after either reset is
 served normally.
+
+A slice's reset clears the valid flags of its prior-stream pipeline, from
+idm_soft's input register to idm_decide, in its first cycle. From the
+second cycle of the reset to its release no prior beat, block correlation,
+branch metric, trellis-store read or phase decision moves on.
 
 After a core reset the clk side's acknowledge register starts at zero. If
 the request of the last transfer stands at one, the core takes the
