@@ -86,7 +86,7 @@ MUTANTS = {
         [("idm_trellis_bwd.sv",
           "assign read = active & (step >= 5'd2) & (step != 5'd17);",
           "assign read = active & 1'b1 & (step != 5'd17);")]),
-    "top105": (
+    "top106": (
         "rtl/idm_trellis_fwd.sv:122: u_trellis_bwd.read stuck at 0 in '~read', in the logic of u_trellis_fwd.write",
         [("idm_trellis_fwd.sv",
           "assign write = write_pending & ~read;",
