@@ -11,7 +11,7 @@ MUTANT_WALL_S  ?= 900
 # Proofs, each a survivor of tb/mutants.py and the module it is proved
 # on: the one that holds the mutated line, and for the correlation's lost
 # reset also the slice, whose ports bound that survivor's argument.
-MUTANT_PROOFS := slice6-idm_corr slice6-idm_slice top14-idm_stage top103-idm_trellis_bwd top105-idm_trellis_fwd
+MUTANT_PROOFS := slice6-idm_corr slice6-idm_slice top14-idm_stage top103-idm_trellis_bwd top106-idm_trellis_fwd
 
 mutant_name   = $(word 1,$(subst -, ,$(1)))
 mutant_module = $(word 2,$(subst -, ,$(1)))

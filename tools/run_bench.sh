@@ -43,6 +43,8 @@ FILES+=($(ls rtl/*_pkg.sv))
 FILES+=($(ls rtl/*.sv | grep -v '_pkg\.sv$'))
 FILES+=(sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_256x256.sv sim/ICGx1_ASAP7_75t_R.sv)
 FILES+=(tb/idm_tb_pkg.sv tb/idm_tb.sv)
+# slice rules that reach inside the design, outside the sign-off's bench
+FILES+=(tb/idm_tb_rules.sv)
 for f in "${FILES[@]}"; do
   [ -f "$f" ] || { echo "missing source $f"; exit 1; }
 done
