@@ -28,7 +28,7 @@ module idm_tb_slice_rules #(
   bit [63:0] written = '0;
 
   task automatic broken(input string section, input string why);
-    idm_tb.fail($sformatf("slice %0d, rule of %s: %s", SLICE, section, why));
+    idm_tb.fail($sformatf("slice %0d (%s): %s", SLICE, section, why));
   endtask
 
   // The checks start one edge after the slice's reset is first seen,
@@ -56,7 +56,7 @@ module idm_tb_slice_rules #(
         broken("Access rules", $sformatf("u_fwd written at word %0d in a cycle of the read burst", store_addr));
       if (store_ce === 1'b1 && store_we === 1'b0) begin
         if (!written[store_addr])
-          broken("Access rules", $sformatf("u_fwd word %0d (tag %0d, block %0d) read again with no write since its last read",
+          broken("Access rules", $sformatf("u_fwd word %0d (tag %0d, block %0d) read with no write since its last read",
                                            store_addr, store_addr[5:4], store_addr[3:0]));
         written[store_addr] = 1'b0;
       end
