@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
+include mk/design.mk
 -include mk/lib.mk
 include mk/sdc.mk
 -include tools/tools.mk
@@ -16,6 +17,8 @@ include mk/crosstalk.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
+-include tools/eco.mk
 
 # ------------------------------------------------------------------
 # Tests

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# idm_slice_eco.toml : sign-off of the slice after ECO 1
+# ------------------------------------------------------------------
+include = "signoff/idm_slice.limits.toml"
+design  = "designs/idm_slice_eco.json"
+
+# The reference is the patched RTL synthesized anew; the layout is the
+# frozen one with the ECO's cells and wires.
+[files]
+synth = "build/eco/idm_slice/synth/idm_slice.v"
+def   = "build/eco/idm_slice/final.def"
+gds   = "build/eco/idm_slice/final.gds"
+
+# ------------------------------------------------------------------
+# Modes and port budgets
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/idm_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/idm_slice/shift.sdc"]
+
+# every slice port is registered at both ends: half a period each side
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# the prior port leaves the top through its stream checks: 70% to the top
+[[timing.port]]
+name      = "pri_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.499]
+output_ns = [0.0, 0.357]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# the kit ships an empty stub for this one
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# the top's staging store, for the bench, which runs the whole block
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chained in the layout flow"
+
+# ------------------------------------------------------------------
+# Registers that synthesis joined
+# ------------------------------------------------------------------
+# The branch-metric unit's registers are joined and recoded by
+# synthesis where they are equal or complementary from reset on, which
+# the register-by-register comparison cannot follow. The whole routed
+# netlist is proved equal to the RTL by the equivalence step
+# (tools/README.rst, section 5).
+[[retimed]]
+registers = ["u_bm.*"]
+reason    = "synthesis joins equal and complementary branch-metric registers; the equivalence step proves the routed netlist equal to the RTL"
+
+# ------------------------------------------------------------------
+# ECO 1 against the frozen layout
+# ------------------------------------------------------------------
+# Ports, pins, outline, clock tree and every placed cell stay as release
+# 1.2 left them. No layer is held: the router moves a few neighbouring
+# wires on M1 to M6 to make way for the ECO's nets (specification,
+# ECO 1).
+[frozen]
+start  = "build/idm_slice/final.def"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+layers = []
+
+[[goal]]
+figure = "cells_added"
+max    = 64
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
