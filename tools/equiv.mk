@@ -18,7 +18,7 @@ EQUIV_OUT     ?= $(BUILD)/eq
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
 
-EQUIV_RTL  := $(SYNTH_RTL)
+EQUIV_RTL  ?= $(SYNTH_RTL)
 EQUIV_LIBS := $(LIB_SS) $(LIB_MACRO_LIB)
 
 # Settings by level
