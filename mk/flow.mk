@@ -94,25 +94,44 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
   FLOW_VIEW_SDC=$(VIEW_SDC_$(1))
 
 # ------------------------------------------------------------------
-# Stage rules
+# Stamps
 # ------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stage keeps a stamp with the sums of its inputs and its command
-# (without the thread count, which does not change the results);
-# the stamp is rewritten only when that text differs, and the stage's
-# outputs depend on the stamp alone.
-# Stamps are written under make -n and -q as well (the + lines), so that
-# a dry run lists the stages that would run. An input edited, dry-run
-# and then put back leaves its stamp newer than the outputs, so the
-# stage runs once more.
+# Each stage keeps a stamp with its command and the sums of its inputs,
+# rewritten only when that text differs, and the stage's outputs depend
+# on the stamp alone. STAMPS names every stamp, and stamp_file_NAME,
+# stamp_header_NAME (shell lines that print the command), stamp_inputs_NAME
+# and stamp_outputs_NAME describe it for make stale.
+# Under make -n the stamp recipes are only printed, so a dry run changes
+# no file but lists every stage from the first stamp on, and make -q
+# finds every stage out of date. make stale lists the stages that would
+# run.
+
+#   $(call stamp_update,NAME)
+define stamp_update
+@mkdir -p $(@D)
+@{ $(stamp_header_$(1)) sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------
+# Stage rules
+# ------------------------------------------------------------------
+
+# The command in a stage's stamp leaves out the thread count, which does
+# not change the results.
 #   $(call stage,LEVEL,STAGE,OUTPUTS,SCRIPT,CORNER)
 define stage
-$(BUILD)/$(1)/stamps/$(2).sha256: flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(call inputs_$(2),$(1)) FORCE
-	+@mkdir -p $$(@D)
-	+@{ echo "$(PNR) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))'; \
-	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
-	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+STAMPS += $(1).$(2)
+stamp_file_$(1).$(2)     := $(BUILD)/$(1)/stamps/$(2).sha256
+stamp_header_$(1).$(2)   := echo "$(PNR) flow/$(4).tcl"; echo '$(call flow_env,$(1),$(5))';
+stamp_inputs_$(1).$(2)   := flow/common.tcl flow/$(1).tcl flow/$(4).tcl $(call inputs_$(2),$(1))
+stamp_outputs_$(1).$(2)  := $(3)
+stamp_optional_$(1).$(2) := $(optional_$(1)_$(2))
+
+$(BUILD)/$(1)/stamps/$(2).sha256: $$(stamp_inputs_$(1).$(2)) FORCE
+	$$(call stamp_update,$(1).$(2))
 
 $(3) &: $(BUILD)/$(1)/stamps/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -218,11 +237,13 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds_cells = $(CELL_GDS) $(if $(filter $(TOP),$(1)),$(BUILD)/$(SLICE)/final.gds)
 
 define gds_rule
-$(BUILD)/$(1)/stamps/gds.sha256: $(BUILD)/$(1)/final.def $(TECH_LEF) $(call lefs,$(1)) $(call gds_cells,$(1)) \
-		scripts/def2gds.py FORCE
-	+@mkdir -p $$(@D)
-	+@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+STAMPS += $(1).gds
+stamp_file_$(1).gds    := $(BUILD)/$(1)/stamps/gds.sha256
+stamp_inputs_$(1).gds  := $(BUILD)/$(1)/final.def $(TECH_LEF) $(call lefs,$(1)) $(call gds_cells,$(1)) scripts/def2gds.py
+stamp_outputs_$(1).gds := $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/stamps/gds.sha256: $$(stamp_inputs_$(1).gds) FORCE
+	$$(call stamp_update,$(1).gds)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha256
 	@echo "$(1) gds"
@@ -233,3 +254,21 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha256
 endef
 PYTHON_GDS ?= $(or $(PYTHON_EXE),python3)
 $(foreach level,$(SLICE) $(TOP),$(eval $(call gds_rule,$(level))))
+
+# ------------------------------------------------------------------
+# Stale stages
+# ------------------------------------------------------------------
+
+# Every stamp's text is computed again and compared with the stamp, and
+# the outputs' dates with the stamp's, without writing a file. The
+# stamps are handed over as one line a field.
+.PHONY: stale stale-manifest
+
+stale:
+	@set -o pipefail; $(MAKE) -s --no-print-directory stale-manifest | python3 scripts/stale_stages.py
+
+stale-manifest:
+	$(foreach name,$(STAMPS),$(info stamp $(name) $(stamp_file_$(name)))$(info header $(stamp_header_$(name)))\
+	  $(foreach file,$(stamp_inputs_$(name)),$(info input $(file)))\
+	  $(foreach file,$(stamp_outputs_$(name)),$(info output $(file)))\
+	  $(foreach file,$(stamp_optional_$(name)),$(info optional $(file))))$(info end)

@@ -35,15 +35,19 @@ LIB_OUTPUTS := $(LIB_SS) $(LIB_TT) $(LIB_FF) $(LIB_MACRO_LIB) $(LIB_MACRO_LEF) \
 # Derivation
 # The libraries are derived again when the content of the script or of
 # the kit's Liberty and LEF folders changes, not their dates. The stamp
-# holds the command and their sums, is rewritten only when that text
-# differs, and is written under make -n as well, as the layout stages'.
+# holds the command and their sums and is rewritten only when that text
+# differs, as the layout stages' (mk/flow.mk).
 LIB_KIT_FILES := $(sort $(wildcard $(KIT_DIR)/lib/NLDM/*) $(wildcard $(KIT_DIR)/lef/*))
 lib_command    = $(PYTHON) scripts/cell_list.py --kit $(KIT_DIR) --out $(LIB_DIR)
 
-$(LIB_DIR)/stamps/lib.sha256: scripts/cell_list.py $(LIB_KIT_FILES) FORCE
-	+@mkdir -p $(@D)
-	+@{ echo '$(lib_command)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+STAMPS              += lib
+stamp_file_lib       = $(LIB_DIR)/stamps/lib.sha256
+stamp_header_lib     = echo '$(lib_command)';
+stamp_inputs_lib    := scripts/cell_list.py $(LIB_KIT_FILES)
+stamp_outputs_lib    = $(LIB_OUTPUTS)
+
+$(LIB_DIR)/stamps/lib.sha256: $(stamp_inputs_lib) FORCE
+	$(call stamp_update,lib)
 
 $(LIB_OUTPUTS) &: $(LIB_DIR)/stamps/lib.sha256
 	$(lib_command)
