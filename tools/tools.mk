@@ -32,15 +32,18 @@ build/%/synth/clock.sdc:
 	echo 'create_clock -name clk -period 714 [get_ports clk]' > $@
 
 # Synthesis reruns when the content of its inputs changes, not their
-# dates: the stamp holds their sums and is rewritten only when it differs.
-# Its constraints are the flow SDC and the files that it sources. The
-# stamp is written under make -n as well, as the layout stages' are.
+# dates: the stamp holds their sums and is rewritten only when it differs,
+# as the layout stages' (mk/flow.mk). Its constraints are the flow SDC
+# and the files that it sources.
 define synth_rule
-build/$(1)/stamps/synth.sha256: $$(SYNTH_RTL) $$(call sdc_files,$$(call synth_sdc,$(1))) tools/synth.tcl tools/tools.mk \
-		$$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF) FORCE
-	+@mkdir -p $$(@D)
-	+@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+STAMPS += $(1).synth
+stamp_file_$(1).synth    := build/$(1)/stamps/synth.sha256
+stamp_inputs_$(1).synth  := $$(SYNTH_RTL) $$(call sdc_files,$$(call synth_sdc,$(1))) tools/synth.tcl tools/tools.mk \
+  $$(LIB_SS) $$(LIB_MACRO_LIB) $$(LIB_TECH_LEF) $$(LIB_CELL_LEF) $$(LIB_MACRO_LEF)
+stamp_outputs_$(1).synth := build/$(1)/synth/$(1).v
+
+build/$(1)/stamps/synth.sha256: $$(stamp_inputs_$(1).synth) FORCE
+	$$(call stamp_update,$(1).synth)
 
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sha256
 	mkdir -p $$(@D)
