@@ -16,9 +16,9 @@ include mk/checks.mk
 include mk/crosstalk.mk
 include mk/ci.mk
 include mk/signoff.mk
-include mk/handoff.mk
 include mk/eco.mk
 -include tools/eco.mk
+include mk/handoff.mk
 
 # ------------------------------------------------------------------
 # Tests

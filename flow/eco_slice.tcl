@@ -173,4 +173,5 @@ write_summary eco [dict merge [dict create \
   setup_wns_ps        [expr {min(0.0, [sta::worst_slack -max])}] \
   hold_wns_ps         [expr {min(0.0, [sta::worst_slack -min])}] \
   antenna_violations  $antenna_violations \
-  router_violations   $violations] [utilization]]
+  router_violations   $violations \
+  extracted           $extracted] [utilization]]

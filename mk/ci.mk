@@ -8,7 +8,7 @@ CI_CORES ?= 8
 cell_report = python3 scripts/cell_report.py $(2) --level $(1) $(4) \
   --approved $(LIB_DIR)/approved_cells.txt --out $(BUILD)/$(1)/reports/cells_$(3).txt
 
-.PHONY: check-placed check-slack check-routed cell-reports signoff-function signoff-early
+.PHONY: check-placed check-slack check-routed cell-reports signoff-function signoff-early eco-start-ci
 
 # Placed setup WNS at SS within 5% of the period at each level
 PLACED_WNS_LIMIT_PS ?= -36
@@ -22,10 +22,10 @@ check-slack: $(BUILD)/$(SLICE)/place.odb $(BUILD)/$(TOP)/place.odb
 
 # Routed slack at both corners and the router's rule check, misses
 # passing only where signoff/pending lists them
-check-routed: $(BUILD)/$(SLICE)/route.odb $(BUILD)/$(TOP)/route.odb
+check-routed: $(call result_dir,$(SLICE))/route.odb $(call result_dir,$(TOP))/route.odb
 	@status=0; \
 	 for level in $(SLICE) $(TOP); do \
-	   python3 scripts/check_routed.py $(BUILD)/$$level/reports/route.summary --level $$level || status=1; \
+	   python3 scripts/check_routed.py $(call result_summary,$$level) --level $$level || status=1; \
 	 done; \
 	 exit $$status
 
@@ -41,9 +41,15 @@ check-placed: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(BUILD)/$(S
 	 $(call check_placed,$(TOP),final) || status=1; \
 	 exit $$status
 
-# Cell-list compliance and Vt mix of every netlist and database
+# Cell-list compliance and Vt mix of every netlist and database, the
+# ECO's too
+ECO_CELL_REPORTS := $(if $(filter 1,$(ECO)),$(foreach level,$(SLICE) $(TOP),\
+  $(ECO_BUILD)/$(level)/synth/$(level).v $(ECO_BUILD)/$(level)/final.v $(ECO_BUILD)/$(level)/final.def))
+eco_cell_report = $(call cell_report,$(1),$(ECO_BUILD)/$(1)/$(2),$(3)) --out $(ECO_BUILD)/$(1)/reports/cells_$(3).txt
+
 cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def \
-		$(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.v $(BUILD)/$(TOP)/final.v
+		$(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.v $(BUILD)/$(TOP)/final.v \
+		$(ECO_CELL_REPORTS)
 	@status=0; \
 	 $(call cell_report,$(SLICE),$(NETLIST_$(SLICE)),synth) || status=1; \
 	 $(call cell_report,$(TOP),$(NETLIST_$(TOP)),synth) || status=1; \
@@ -53,28 +59,43 @@ cell-reports: $(NETLIST_$(SLICE)) $(NETLIST_$(TOP)) $(BUILD)/$(SLICE)/place.def 
 	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/final.v,final_netlist) || status=1; \
 	 $(call cell_report,$(SLICE),$(BUILD)/$(SLICE)/final.def,final) || status=1; \
 	 $(call cell_report,$(TOP),$(BUILD)/$(TOP)/final.def,final) || status=1; \
+	 $(if $(ECO_CELL_REPORTS),$(foreach level,$(SLICE) $(TOP),\
+	   $(call eco_cell_report,$(level),synth/$(level).v,eco_synth) || status=1; \
+	   $(call eco_cell_report,$(level),final.v,eco_final_netlist) || status=1; \
+	   $(call eco_cell_report,$(level),final.def,eco_final) || status=1;)) \
 	 exit $$status
 
-# Bench and mutants at the top, design rules at both levels
-signoff-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$(TOP)_function
-	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_function
+# Bench and mutants at the top on the judged RTL (the ECO's patched copy
+# by default), design rules at both levels of it and of the frozen RTL
+signoff-function: $(if $(filter 1,$(ECO)),$(ECO_SRC)/patched)
+	$(SIGNOFF) run $(call signoff_config,$(TOP)) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/$(TOP)_function
+	$(SIGNOFF) run $(call signoff_config,$(SLICE)) --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_function
+	$(if $(filter 1,$(ECO)),$(SIGNOFF) run signoff/$(TOP).toml --only lock,design -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/$(TOP)_frozen_function)
+	$(if $(filter 1,$(ECO)),$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/$(SLICE)_frozen_function)
 
 # Constraints and taps on each placed level
 signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def -j $(CI_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j $(CI_CORES)
 
-ci:: signoff-function route gds check-bump-sources check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
+# The ECO's start parasitics of both levels are taken side by side.
+eco-start-ci:
+	$(MAKE) --no-print-directory -j 2 eco-start
+
+ci:: signoff-function route gds $(if $(filter 1,$(ECO)),eco-start-ci eco eco-synth check-floorplan-eco) \
+  check-bump-sources check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
 
 # ------------------------------------------------------------------
 # Pictures of both routed levels for the README
 # ------------------------------------------------------------------
-layout_image = IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
+layout_image = IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(call lefs,$(1))" IMAGE_DEF=$(call result_dir,$(1))/final.def \
   IMAGE_PNG=runs/$(1)_route.png klayout -zz -r scripts/layout_image.py
 
 .PHONY: image images
-images: $(BUILD)/$(SLICE)/final.def $(BUILD)/$(TOP)/final.def $(SLICE_LEF)
+images: $(call result_dir,$(SLICE))/final.def $(call result_dir,$(TOP))/final.def $(SLICE_LEF)
 	$(call layout_image,$(SLICE))
 	$(call layout_image,$(TOP))
 image: images

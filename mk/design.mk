@@ -14,9 +14,11 @@ ECO_SRC   ?= $(ECO_BUILD)/src
 # first in either case.
 ifeq ($(ECO),1)
 result_dir     = $(ECO_BUILD)/$(1)
+result_summary = $(ECO_BUILD)/$(1)/reports/eco.summary
 signoff_config = signoff/$(1)_eco.toml
 else
 result_dir     = $(BUILD)/$(1)
+result_summary = $(BUILD)/$(1)/reports/route.summary
 signoff_config = signoff/$(1).toml
 endif
 

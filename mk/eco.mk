@@ -73,6 +73,7 @@ $(foreach level,$(SLICE) $(TOP),$(eval $(call eco_start_rule,$(level))))
 # ------------------------------------------------------------------
 
 # The top takes the ECO'd slice's abstract and timing models.
+VIEW_SDC_$(TOP) ?= constraints/$(TOP)/view.sdc
 ECO_SLICE_VIEW_DIR := $(ECO_BUILD)/$(SLICE)/views
 ECO_SLICE_LEF      := $(ECO_SLICE_VIEW_DIR)/$(SLICE).lef
 eco_slice_model     = $(ECO_SLICE_VIEW_DIR)/$(SLICE)_$(1).lib
@@ -82,6 +83,15 @@ eco_libs = $(LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
            $(if $(filter $(TOP),$(1)),$(call eco_slice_model,$(2)))
 eco_lefs = $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lef) \
            $(if $(filter $(TOP),$(1)),$(ECO_SLICE_LEF))
+
+# Libraries and abstracts that the judged layout of a level is read with
+ifeq ($(ECO),1)
+result_libs = $(call eco_libs,$(1),$(2))
+result_lefs = $(call eco_lefs,$(1))
+else
+result_libs = $(call libs,$(1),$(2))
+result_lefs = $(call lefs,$(1))
+endif
 
 # $(call eco_env,LEVEL,CORNER): the level's settings, with the ECO's
 # folder, views and start

@@ -26,6 +26,11 @@ $(foreach corner,$(VIEW_CORNERS),\
 .PHONY: top-views handoff handoff-files
 top-views: $(TOP_VIEWS)
 
+# The views and files of the judged layout: the ECO's, or with ECO=0
+# the frozen one
+HANDOFF_TOP_DIR      := $(call result_dir,$(TOP))
+HANDOFF_TOP_VIEW_DIR := $(HANDOFF_TOP_DIR)/views
+
 # The route stage writes the top's SPEF only where extraction takes the
 # layout, so it is no declared output of that stage.
 $(BUILD)/$(TOP)/final.spef: $(BUILD)/$(TOP)/route.odb
@@ -37,18 +42,18 @@ $(BUILD)/$(TOP)/final.spef: $(BUILD)/$(TOP)/route.odb
 # of its inputs changes, not their dates, through a stamp as the layout
 # stages keep.
 HANDOFF_MODES := func shift
-flatten_env = FLATTEN_LIBS="$(call libs,$(TOP),$(FLOW_CORNER))" FLATTEN_NETLIST=$(BUILD)/$(TOP)/final.v \
-  FLATTEN_SPEF=$(BUILD)/$(TOP)/final.spef FLATTEN_LEVEL=$(TOP) FLATTEN_SDC=constraints/$(TOP)/$(1).sdc
+flatten_env = FLATTEN_LIBS="$(call result_libs,$(TOP),$(FLOW_CORNER))" FLATTEN_NETLIST=$(HANDOFF_TOP_DIR)/final.v \
+  FLATTEN_SPEF=$(HANDOFF_TOP_DIR)/final.spef FLATTEN_LEVEL=$(TOP) FLATTEN_SDC=constraints/$(TOP)/$(1).sdc
 
 define flat_sdc_rule
-$(BUILD)/$(TOP)/stamps/flat_sdc_$(1).sha256: scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
-		$(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(call libs,$(TOP),$(FLOW_CORNER)) FORCE
+$(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256: scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
+		$(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef $(call result_libs,$(TOP),$(FLOW_CORNER)) FORCE
 	+@mkdir -p $$(@D)
 	+@{ echo '$(HANDOFF_STA) scripts/flatten_sdc.tcl'; echo '$(call flatten_env,$(1))'; \
 	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(TOP_VIEW_DIR)/$(TOP)_$(1).sdc: $(BUILD)/$(TOP)/stamps/flat_sdc_$(1).sha256
+$(HANDOFF_TOP_VIEW_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	$(call flatten_env,$(1)) \
 	  FLATTEN_OUT=$$@ $(HANDOFF_STA) -no_splash -exit -threads $(THREADS) scripts/flatten_sdc.tcl \
@@ -62,9 +67,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call flat_sdc_rule,$(mode))))
 
 # $(call compare_run,LEVEL,CORNER): one pair, its part written even
 # when it cannot be compared, with the reason
-compare_run = python3 scripts/model_compare.py --level $(1) --corner $(2) --libs $(call libs,$(1),$(2)) \
-  --netlist $(BUILD)/$(1)/final.v --spef $(BUILD)/$(1)/final.spef \
-  --model $(BUILD)/$(1)/views/$(1)_$(2).lib --sdc $(VIEW_SDC_$(1)) \
+compare_run = python3 scripts/model_compare.py --level $(1) --corner $(2) --libs $(call result_libs,$(1),$(2)) \
+  --netlist $(call result_dir,$(1))/final.v --spef $(call result_dir,$(1))/final.spef \
+  --model $(call result_dir,$(1))/views/$(1)_$(2).lib --sdc $(VIEW_SDC_$(1)) \
   --work $(HANDOFF_WORK)/compare --threads $(THREADS) --sta $(HANDOFF_STA) \
   --out $(HANDOFF_WORK)/compare_$(1)_$(2).txt > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1
 
@@ -91,16 +96,16 @@ $(HANDOFF_DIR)/model_compare.txt: scripts/model_compare.py scripts/model_compare
 # One row a file: level, name in the hand-off, source, use; the database
 # that a view must not be older than is the level's routed one.
 handoff_level_rows = \
-  $(1) $(1).v $(BUILD)/$(1)/final.v routed_netlist \
-  $(1) $(1).spef $(BUILD)/$(1)/final.spef parasitics_all_corners \
-  $(1) $(1).lef $(BUILD)/$(1)/views/$(1).lef abstract \
-  $(foreach corner,$(VIEW_CORNERS),$(1) $(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).lib timing_model_$(corner))
+  $(1) $(1).v $(call result_dir,$(1))/final.v routed_netlist \
+  $(1) $(1).spef $(call result_dir,$(1))/final.spef parasitics_all_corners \
+  $(1) $(1).lef $(call result_dir,$(1))/views/$(1).lef abstract \
+  $(foreach corner,$(VIEW_CORNERS),$(1) $(1)_$(corner).lib $(call result_dir,$(1))/views/$(1)_$(corner).lib timing_model_$(corner))
 HANDOFF_ROWS := \
   $(call handoff_level_rows,$(SLICE)) \
-  $(SLICE) $(SLICE).gds $(BUILD)/$(SLICE)/final.gds layout \
+  $(SLICE) $(SLICE).gds $(call result_dir,$(SLICE))/final.gds layout \
   $(call handoff_level_rows,$(TOP)) \
-  $(TOP) $(TOP).gds $(BUILD)/$(TOP)/final.gds layout_with_slices_merged \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP) $(TOP)_$(mode).sdc $(TOP_VIEW_DIR)/$(TOP)_$(mode).sdc constraints_$(mode)_flattened) \
+  $(TOP) $(TOP).gds $(call result_dir,$(TOP))/final.gds layout_with_slices_merged \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP) $(TOP)_$(mode).sdc $(HANDOFF_TOP_VIEW_DIR)/$(TOP)_$(mode).sdc constraints_$(mode)_flattened) \
   library cell_list.py scripts/cell_list.py cell_list_script \
   $(foreach file,$(LIB_OUTPUTS),library $(notdir $(file)) $(file) restricted_library)
 
@@ -130,7 +135,7 @@ handoff:
 	 $(MAKE) --no-print-directory -k THREADS=$(THREADS) RUN=$(RUN) handoff-files || status=1; \
 	 $(MAKE) --no-print-directory THREADS=$(THREADS) RUN=$(RUN) $(HANDOFF_DIR)/model_compare.txt || status=1; \
 	 python3 scripts/handoff_manifest.py --run '$(RUN)' --dir $(HANDOFF_DIR) \
-	   --database $(SLICE)=$(BUILD)/$(SLICE)/route.odb --database $(TOP)=$(BUILD)/$(TOP)/route.odb \
+	   --database $(SLICE)=$(call result_dir,$(SLICE))/route.odb --database $(TOP)=$(call result_dir,$(TOP))/route.odb \
 	   --database library=scripts/cell_list.py \
 	   $(foreach index,$(shell seq 1 4 $(words $(HANDOFF_ROWS))),--file $(word $(index),$(HANDOFF_ROWS)) \
 	     $(word $(shell expr $(index) + 1),$(HANDOFF_ROWS)) $(word $(shell expr $(index) + 3),$(HANDOFF_ROWS))) \
@@ -150,9 +155,9 @@ compliance:
 	@status=0; \
 	 for level in $(SLICE) $(TOP); do \
 	   python3 scripts/compliance_report.py --level $$level --run '$(RUN)' \
-	     --netlist $(BUILD)/$$level/final.v --database $(BUILD)/$$level/final.def \
+	     --netlist $(call result_dir,$$level)/final.v --database $(call result_dir,$$level)/final.def \
 	     --approved $(LIB_APPROVED) --removed $(LIB_REMOVED) \
-	     $(foreach lef,$(CELL_LEF) $(LIB_MACRO_LEF) $(SLICE_LEF),--lef $(lef)) \
+	     $(foreach lef,$(CELL_LEF) $(LIB_MACRO_LEF) $(call result_views,$(SLICE))/$(SLICE).lef,--lef $(lef)) \
 	     --out runs/compliance_$$level.rst || status=1; \
 	   if test -f runs/compliance_$$level.rst; then \
 	     python3 -m docutils --halt=warning runs/compliance_$$level.rst /dev/null || status=1; \

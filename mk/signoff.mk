@@ -26,7 +26,8 @@ signoff_threads = THREADS=$(THREADS) CHECK_THREADS=$(THREADS) GATESIM_THREADS=$(
   XTALK_THREADS=$(THREADS)
 
 SIGNOFF_LAYOUT_FILES := $(foreach level,$(SLICE) $(TOP),$(foreach file,route.odb final.def final.v final.gds,\
-  $(BUILD)/$(level)/$(file))) $(BUILD)/$(SLICE)/final.spef $(SLICE_VIEWS)
+  $(BUILD)/$(level)/$(file))) $(BUILD)/$(SLICE)/final.spef $(SLICE_VIEWS) \
+  $(if $(filter 1,$(ECO)),$(ECO_LAYOUT_FILES) $(ECO_SYNTH_NETLISTS))
 
 # ------------------------------------------------------------------
 # Steps
@@ -46,7 +47,8 @@ endef
 
 signoff_make = $(MAKE) --no-print-directory -k $(signoff_threads)
 
-signoff_layout = $(signoff_make) route gds && \
+# The frozen layout first, then the ECO on it
+signoff_layout = $(signoff_make) route gds $(if $(filter 1,$(ECO)),eco eco-synth) && \
   for file in $(SIGNOFF_LAYOUT_FILES); do \
     test -s $$file || { echo "layout: no $$file"; exit 1; }; \
   done && echo "layout: every file written"
@@ -58,7 +60,7 @@ signoff_layout = $(signoff_make) route gds && \
 # nothing and must follow a recorded one (run REL13 stopped there).
 SIGNOFF_FLAGS ?=
 signoff_record = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
-signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(signoff_record) $(SIGNOFF_FLAGS)
+signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(call signoff_config,$(1)) -j $(SIGNOFF_CORES) $(signoff_record) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff check-scan-chains
 
@@ -82,7 +84,7 @@ signoff:
 	$(call signoff_step,check-boundary-clock,$(signoff_make) check-boundary-clock)
 	$(call signoff_step,check-ir-shift,$(signoff_make) check-ir-shift)
 	$(call signoff_step,check-crosstalk,$(signoff_make) check-crosstalk)
-	$(call signoff_step,check-floorplan,$(signoff_make) check-floorplan)
+	$(call signoff_step,check-floorplan,$(signoff_make) $(if $(filter 1,$(ECO)),check-floorplan-eco,check-floorplan))
 	$(call signoff_step,check-scan-chains,$(signoff_make) check-scan-chains)
 	$(call signoff_step,check-routed,$(signoff_make) check-routed)
 	$(call signoff_step,cell-reports,$(signoff_make) cell-reports)

@@ -161,7 +161,7 @@ layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"
-max    = 8
+max    = 7
 
 [[goal]]
 figure = "cells_moved"
