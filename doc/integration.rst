@@ -24,6 +24,18 @@ slice: APB, pclk, resets and most scan ports are under the west column,
 clk and the east slices' scan ports at the foot of the vertical channel
 and under the east column (specification, section 12).
 
+Release 1.3 is ECO 1 on the layout of release 1.2 (specification,
+section 14). Two things change at the ports. The LLRs on llr_data clip
+to -15 .. +15, so -16 (10000) never leaves the block, where release 1.2
+and earlier clip to -16 .. +15. The ID register reads 0x4944_4D02,
+where release 1.2 and earlier read 0x4944_4D01, so that software can
+tell the two ranges apart. The outline, the pins, the power mesh and the
+abstracts of both levels are those of release 1.2: the ECO adds 64 cells
+to each slice and 7 to the top in place of fill, and moves no cell. The
+timing models of the slice and of the block are written again from the
+ECO'd layout at every corner; their arcs change only where the patched
+paths reach a port, which none of them does.
+
 The abstract of release 1.2 (``idm_top.lef`` of release run REL14) is a
 CLASS BLOCK macro of SIZE 456.712 BY 391.712 with 1,717 signal pins:
 259 on the west edge and 1,164 on the east edge, on M6, and 294 on the

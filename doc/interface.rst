@@ -125,7 +125,7 @@ zero, writes nothing and sets apb_pslverr.
 =======  ========  ======  ===========================================================
 Address  Name      Access  Fields
 =======  ========  ======  ===========================================================
-0x000    ID        RO      [31:0] 0x4944_4D01
+0x000    ID        RO      [31:0] 0x4944_4D02 (0x4944_4D01 up to release 1.2)
 0x004    CFG       RW      [3:0] BM_SHIFT (12), [6:4] LLR_SHIFT (4), [11:8] PRIOR_GAIN (4)
 0x008    CMD       WO      [0] FLUSH: write 1 to release every tag that awaits priors,
                            only after the decoder has discarded the passes it owes

@@ -93,7 +93,8 @@ Index j numbers the eight bits of a symbol as j = 2d + b, with dimension
 d = 0 (XI), 1 (XQ), 2 (YI), 3 (YQ) and Gray bit b = 0 (sign bit) or 1
 (magnitude bit). Beat w of a pass carries symbols 4w to 4w+3 of each
 lane's frame. Priors are 4-bit two's complement, LLRs 5-bit two's
-complement, and a positive value favours bit value 0.
+complement from -15 to +15 (-16 up to release 1.2), and a positive value
+favours bit value 0.
 
 Each dimension carries one of four levels a with the Gray map below. The
 sign bit b0 is 0 for a positive level and the magnitude bit b1 is 0 for an
@@ -238,8 +239,12 @@ where sgn(0) = +1 and sgn(1) = -1. The a-posteriori values are
 
 and the extrinsic LLRs sent to the decoder are
 
-    E0 = sat((A0 - 2 * G * L0) >>> S, -16, 15)
-    E1 = sat((A1 - 2 * G * L1) >>> S, -16, 15)
+    E0 = sat((A0 - 2 * G * L0) >>> S, -15, 15)
+    E1 = sat((A1 - 2 * G * L1) >>> S, -15, 15)
+
+The range is symmetric because the decoder takes each LLR as a sign and a
+4-bit magnitude, so -16 never leaves the block. Releases up to 1.2 clip at
+-16 and +15; ECO 1 (section 14) brought the symmetric range.
 
 5 Pass schedule
 ===============
@@ -781,3 +786,142 @@ the counts of that release predict 3,003 flops at the top (8 chains of
 375 or 376) against 24 chains of 382 a slice, a spread of 1.8%, and the
 turnaround is one cycle shorter. The top may hold between 2,904 and 3,216
 flops before the spread reaches 5%.
+
+14 ECO 1
+========
+
+14.1 Change
+-----------
+
+ECO 1 is a functional change made on the signed-off layout of release 1.2,
+which stays frozen: its RTL, model, bench and flow scripts build the same
+database as before, and the change is a patch (eco/) that the build
+applies to a copy of the sources. It has two parts.
+
+=============  ===========================================================
+Part           Change
+=============  ===========================================================
+LLR range      E0 and E1 clip to -15 .. +15 (section 4.7), was -16 .. +15
+ID revision    ID reads 0x4944_4D02, was 0x4944_4D01
+=============  ===========================================================
+
+Software tells the two LLR ranges apart by the ID's low byte, which is the
+block's revision.
+
+14.2 Patch logic
+----------------
+
+In 5-bit two's complement -16 is 10000 and -15 is 10001, so the new
+saturation differs from the old one in bit 0 alone, and only where the old
+code was 10000. Each of the 32 lanes of a slice (four symbols, four
+dimensions, E0 and E1) ends in 5 bits of the demapper's output register
+(u_demap.llr_word), and bit 0 of a lane now takes
+
+    D0' = D0 | (D4 & ~(D1 | D2 | D3))
+
+from the data inputs D0 to D4 that the register had. A NOR3 and an AO21
+per lane build it, 64 cells a slice, placed beside the register. No
+register is added and none changes its clock, so the scan chains and the
+clock trees are those of release 1.2.
+
+The ID is read through the PRDATA register, which takes the addressed
+register's value when a read begins. With the address decoded as sel
+(apb_paddr = 0x000), bit 0 now takes D0 & ~sel and bit 1 takes
+D1 | (D0 & sel): where the ID is addressed, D0 was the read strobe, since
+the old ID had bit 0 set and bit 1 clear. Three OR4, an OR3 and an
+inverter decode the address from the outputs of the address port buffers,
+and an AND2 and an AO21 form the two bits, 7 cells.
+
+14.3 ECO procedure
+------------------
+
+One script a level works on the routed database of release 1.2. Each new
+cell takes the nearest run of fill cells wide enough for it, and only the
+fill cells under it are removed. Every other cell is LOCKED while the
+placer runs and PLACED again after it, so that no cell of the start can
+move. Only the nets whose pins changed lose their wires and are routed
+again, in an incremental global route and a detailed route. Fill, the
+antenna check and the router's rule check follow. The script times the
+touched paths before the change on sign-off's parasitics of the start, in
+a sign-off run of that check alone, and after it on its own extraction.
+It writes its own database, DEF, netlist and SPEF, and the build writes
+the GDS, the slice's abstract and its timing model at each corner, each
+corner in a session of its own. The top's ECO reads the ECO'd slice's
+abstract and models, and its GDS merges the ECO'd slice's.
+
+The router makes way for the new nets by moving some wires of
+neighbouring nets, on every layer up to M6 at the slice (32 nets on M5
+and 19 on M6 besides the 224 changed ones in run E1) and up to M5 at the
+top. It was tried with the changed nets kept to M2 to M4, which moved
+more neighbours, and with the other nets marked dont_touch, which changed
+nothing. Holding whole layers needs the changed nets routed in a session
+where every other net is a special net, which was not done, so no layer
+of the slice is held.
+
+14.4 Timing of the touched paths
+--------------------------------
+
+The patch adds two gate delays to the paths into bit 0 of each lane, and
+a load to bits 1 to 4. The table gives the worst slack at the lane's bit
+0 and at every bit of the register, from the ECO's reports of run E1
+(slow corner setup, fast corner hold, in ps).
+
+=============================  ========  =======
+Ends                           Before    After
+=============================  ========  =======
+bit 0 of the lanes, setup      +117.7    +21.2
+bit 0 of the lanes, hold       +33.8     +39.8
+all 160 bits, setup            +107.0    +21.2
+all 160 bits, hold             +27.7     +33.2
+PRDATA bits 0 and 1, setup     +5,498.9  +5,460.5
+PRDATA bits 0 and 1, hold      +28.8     +25.1
+=============================  ========  =======
+
+The worst lane path runs from u_demap.half_1 through the saturation logic
+into bit 3 of lane 13 and on through the patch to bit 0. The two SLVT
+patch cells take about 50 ps of it, where RVT cells took 68 ps and left
+-6.3 ps (a first trial). Neither slice nor top margin is set by the
+touched paths: their worst paths are those of release 1.2.
+
+14.5 Equivalence
+----------------
+
+The ECO'd netlists are proved equal to the patched RTL at both levels by
+the project's equivalence step. Sign-off compares each ECO'd netlist with
+the patched RTL synthesized anew (its files.synth) register by register,
+and with the patched RTL itself.
+
+14.6 Sign-off of the ECO
+------------------------
+
+Each level has an ECO configuration with the same limits, the ECO's
+files and the patched RTL. Its [frozen] table starts at the level's
+frozen DEF and keeps ports, pins, outline, clock tree and placement at
+both levels. At the top, M6 to M9 and the vias between them are kept as
+well, since the top's new nets stay on M1 to M5 and the straps are not
+touched. At the slice no layer is kept (section 14.3).
+
+The goals follow from the patch: at most 64 cells added at the slice (two
+a lane) and 7 at the top, no cell moved, and the removed cells and
+rerouted nets recorded. The removed cells are fill cells under the new
+cells.
+
+==============  ==============  ===========  ===========
+Figure          Goal            Slice (E1)   Top (E1)
+==============  ==============  ===========  ===========
+cells added     64, 7 at most   64           7
+cells moved     0               0            0
+cells removed   recorded        298 fill     26 fill
+nets rerouted   recorded        224          21
+==============  ==============  ===========  ===========
+
+14.7 Views
+----------
+
+The slice's abstract keeps its size, every pin and its routing
+obstructions. Only its obstructions on the threshold implant layers
+change, where the new SLVT cells stand in what was RVT or LVT fill, and
+its timing models are written again from the ECO'd layout at SS, TT and
+FF. The top takes the ECO'd
+slice's GDS, netlist, SPEF and models.
+
