@@ -23,7 +23,7 @@
                                 outside an APB reset
  watchdog                       cycle limit per run; no transfer at any port for 6000 cycles
  =============================  ==========================================================
-@@ -331,3 +334,110 @@
+@@ -425,3 +428,110 @@
  cleared while it is idle (``mutant-proof-slice6-idm_slice-pins`` in
  tools/mutant_proof.mk), found no difference but ended without an answer
  (exit 2, 1,630 s, 4.4 GB), so ``slice6`` stays open too.
@@ -79,10 +79,10 @@
 +6.2 Runs on the frozen and the patched RTL
 +------------------------------------------
 +
-+The runs were made on copies of rtl/, model/, tb/, sim/ and tools/ at the
-+commit that added eco/rtl.patch, with the patches applied by
-+``patch -p1``, and ``tools/run_bench.sh all`` in each copy (both
-+simulators, seed 1). The copies are listed in the table below.
++The runs were made on copies of rtl/, model/, tb/, sim/ and tools/ at
++commit fb2e4fa, with the patches applied by ``patch -p1``, and
++``tools/run_bench.sh all`` in each copy (both simulators, seed 1). The
++copies are listed in the table below.
 +
 +==================  ============================  =====================================================
 +Copy                Patches                       Result
