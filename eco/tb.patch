@@ -38,8 +38,8 @@
 +range -15 to +15 instead of -16 to +15, because the decoder takes each LLR
 +as a sign and a 4-bit magnitude. It also sets the revision byte of the ID
 +register to 0x02, so ID reads 0x4944_4D02 where release 1.2 reads
-+0x4944_4D01. The specification and the interface document still give the
-+range and ID of release 1.2.
++0x4944_4D01. Section 14 (ECO 1) of the specification describes the
++change.
 +
 +6.1 Changes against release 1.2
 +-------------------------------
