@@ -85,7 +85,7 @@ signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIE
 eco-start-ci:
 	$(MAKE) --no-print-directory -j 2 eco-start
 
-ci:: signoff-function route gds $(if $(filter 1,$(ECO)),eco-start-ci eco eco-synth check-floorplan-eco) \
+ci:: signoff-function check-model route gds $(if $(filter 1,$(ECO)),eco-start-ci eco eco-synth check-floorplan-eco) \
   check-bump-sources check-floorplan check-placed check-routed cell-reports signoff-early equiv gatesim
 
 # ------------------------------------------------------------------

@@ -200,3 +200,24 @@ check-floorplan-eco: $(ECO_BUILD)/$(SLICE)/final.def $(ECO_BUILD)/$(TOP)/final.d
 	 $(call check_floorplan_eco,$(SLICE)) || status=1; \
 	 $(call check_floorplan_eco,$(TOP)) || status=1; \
 	 exit $$status
+
+# ------------------------------------------------------------------
+# Reference model self-test
+# ------------------------------------------------------------------
+
+# Hand-computed values of the reference model, on the judged sources:
+# the ECO's patched copy, or with ECO=0 the frozen ones.
+MODEL_TEST_SRC := $(if $(filter 1,$(ECO)),$(ECO_SRC),.)
+MODEL_TEST_DIR := $(BUILD)/model_test$(if $(filter 1,$(ECO)),_eco)
+
+.PHONY: check-model
+check-model: $(if $(filter 1,$(ECO)),$(ECO_SRC)/patched)
+	@rm -rf $(MODEL_TEST_DIR)
+	@mkdir -p $(MODEL_TEST_DIR)
+	@verilator --binary -Wno-fatal -j $(THREADS) --top-module idm_ref_selftest --Mdir $(MODEL_TEST_DIR)/obj \
+	  $(MODEL_TEST_SRC)/rtl/idm_pkg.sv $(MODEL_TEST_SRC)/model/idm_ref_pkg.sv \
+	  $(MODEL_TEST_SRC)/tests/model/idm_ref_selftest.sv -o selftest > $(MODEL_TEST_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(MODEL_TEST_DIR)/build.log; exit 1; }
+	@$(MODEL_TEST_DIR)/obj/selftest > $(MODEL_TEST_DIR)/run.log 2>&1; status=$$?; \
+	 grep -v '^- ' $(MODEL_TEST_DIR)/run.log | tail -n 3; \
+	 grep -q '^BENCH PASS' $(MODEL_TEST_DIR)/run.log && test $$status -eq 0
