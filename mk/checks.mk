@@ -133,8 +133,8 @@ check-boundary-clock: $(clock_parts)
 ir_sources_$(SLICE) :=
 ir_sources_$(TOP)   := $(BUMP_SOURCES)
 ir_env = CHECK_LEVEL=$(1) CHECK_WORK=$(CHECK_DIR)/ir_$(1) CHECK_SOURCES=$(ir_sources_$(1)) \
-  CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call lefs,$(1))" \
-  CHECK_LIBS="$(call libs,$(1),$(IR_CORNER))" CHECK_SDC=constraints/$(1)/shift.sdc \
+  CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call result_lefs,$(1))" \
+  CHECK_LIBS="$(call result_libs,$(1),$(IR_CORNER))" CHECK_SDC=constraints/$(1)/shift.sdc \
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_REPORT=$(PARTS)/ir_$(1).txt \
   CHECK_SLICE_REPORT=$(PARTS)/ir_$(SLICE).txt
 

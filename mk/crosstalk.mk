@@ -115,7 +115,7 @@ $(foreach case,$(XTALK_CASES),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(X
 
 $(XTALK_PARTS)/top_wires.txt: $(XTALK_COMMON) FORCE
 	$(call xtalk_run,top_wires,CROSSTALK_STEP=top CROSSTALK_SETTINGS=flow/$(SLICE).tcl \
-	  CROSSTALK_TECH_LEF=$(TECH_LEF) CROSSTALK_TOP_LEFS="$(call lefs,$(TOP))" \
+	  CROSSTALK_TECH_LEF=$(TECH_LEF) CROSSTALK_TOP_LEFS="$(call result_lefs,$(TOP))" \
 	  CROSSTALK_TOP_DEF=$(XTALK_TOP_DEF) CROSSTALK_SLICE_CELL=$(SLICE) \
 	  CROSSTALK_REPORT=$@ $(XTALK_OPENROAD) $(XTALK_SCRIPT),$@)
 

@@ -25,7 +25,7 @@ SIGNOFF_RESULTS := layout signoff-$(SLICE) signoff-$(TOP) $(SIGNOFF_CHECKS)
 signoff_threads = THREADS=$(THREADS) CHECK_THREADS=$(THREADS) GATESIM_THREADS=$(THREADS) EQUIV_THREADS=$(THREADS) \
   XTALK_THREADS=$(THREADS)
 
-SIGNOFF_LAYOUT_FILES := $(foreach level,$(SLICE) $(TOP),$(foreach file,route.odb final.def final.v final.gds,\
+SIGNOFF_LAYOUT_FILES = $(foreach level,$(SLICE) $(TOP),$(foreach file,route.odb final.def final.v final.gds,\
   $(BUILD)/$(level)/$(file))) $(BUILD)/$(SLICE)/final.spef $(SLICE_VIEWS) \
   $(if $(filter 1,$(ECO)),$(ECO_LAYOUT_FILES) $(ECO_SYNTH_NETLISTS))
 
