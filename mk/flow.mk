@@ -268,7 +268,7 @@ stale:
 	@set -o pipefail; $(MAKE) -s --no-print-directory stale-manifest | python3 scripts/stale_stages.py
 
 stale-manifest:
-	$(foreach name,$(STAMPS),$(info stamp $(name) $(stamp_file_$(name)))$(info header $(stamp_header_$(name)))\
+	$(info build $(BUILD))$(foreach name,$(STAMPS),$(info stamp $(name) $(stamp_file_$(name)))$(info header $(stamp_header_$(name)))\
 	  $(foreach file,$(stamp_inputs_$(name)),$(info input $(file)))\
 	  $(foreach file,$(stamp_outputs_$(name)),$(info output $(file)))\
 	  $(foreach file,$(stamp_optional_$(name)),$(info optional $(file))))$(info end)

@@ -46,12 +46,15 @@ flatten_env = FLATTEN_LIBS="$(call result_libs,$(TOP),$(FLOW_CORNER))" FLATTEN_N
   FLATTEN_SPEF=$(HANDOFF_TOP_DIR)/final.spef FLATTEN_LEVEL=$(TOP) FLATTEN_SDC=constraints/$(TOP)/$(1).sdc
 
 define flat_sdc_rule
-$(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256: scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
-		$(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef $(call result_libs,$(TOP),$(FLOW_CORNER)) FORCE
-	+@mkdir -p $$(@D)
-	+@{ echo '$(HANDOFF_STA) scripts/flatten_sdc.tcl'; echo '$(call flatten_env,$(1))'; \
-	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
-	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+STAMPS += $(TOP).flat_sdc_$(1)
+stamp_file_$(TOP).flat_sdc_$(1)    := $(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256
+stamp_header_$(TOP).flat_sdc_$(1)  := echo '$(HANDOFF_STA) scripts/flatten_sdc.tcl'; echo '$(call flatten_env,$(1))';
+stamp_inputs_$(TOP).flat_sdc_$(1)  := scripts/flatten_sdc.tcl $(call sdc_files,constraints/$(TOP)/$(1).sdc) \
+  $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef $(call result_libs,$(TOP),$(FLOW_CORNER))
+stamp_outputs_$(TOP).flat_sdc_$(1) := $(HANDOFF_TOP_VIEW_DIR)/$(TOP)_$(1).sdc
+
+$(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256: $$(stamp_inputs_$(TOP).flat_sdc_$(1)) FORCE
+	$$(call stamp_update,$(TOP).flat_sdc_$(1))
 
 $(HANDOFF_TOP_VIEW_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_TOP_DIR)/stamps/flat_sdc_$(1).sha256
 	@mkdir -p $$(@D) $(HANDOFF_WORK)

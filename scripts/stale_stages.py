@@ -10,6 +10,7 @@ import sys
 # ------------------------------------------------------------------
 
 stamps = []
+build = None
 ended = False
 for number, line in enumerate(sys.stdin, 1):
     kind, _, value = line.rstrip("\n").partition(" ")
@@ -17,6 +18,8 @@ for number, line in enumerate(sys.stdin, 1):
         sys.exit(f"stale: line {number} follows the end of the stamp list")
     if kind == "end" and not value:
         ended = True
+    elif kind == "build" and len(value.split()) == 1 and build is None:
+        build = value.rstrip("/") + "/"
     elif kind == "stamp" and len(value.split()) == 2:
         name, path = value.split()
         stamps.append({"name": name, "file": path, "header": "", "input": [],
@@ -29,13 +32,17 @@ for number, line in enumerate(sys.stdin, 1):
         sys.exit(f"stale: stamp list line {number} unparsed: {line.rstrip()!r}")
 if not ended:
     sys.exit("stale: the stamp list from make has no end line")
+if build is None:
+    sys.exit("stale: the stamp list from make names no build folder")
 if not stamps:
     sys.exit("stale: make lists no stamp")
 for stamp in stamps:
     if not stamp["output"]:
         sys.exit(f"stale: stamp {stamp['name']} has no outputs")
 
-# Written by some stage, so it may be missing before that stage runs
+# Written by some stage, so it may be missing before that stage runs.
+# A file under the build folder is written by some rule of make, whether
+# its stamp is listed or not.
 built = {path: stamp["name"] for stamp in stamps for path in stamp["output"] + stamp["optional"]}
 
 
@@ -98,7 +105,7 @@ for stamp in stamps:
     name = stamp["name"]
     inputs = list(dict.fromkeys(stamp["input"]))
     missing = [path for path in inputs if not os.path.isfile(path)]
-    waiting = [path for path in missing if built.get(path, name) != name]
+    waiting = [path for path in missing if built.get(path, name) != name or path.startswith(build)]
     if len(waiting) < len(missing):
         faults += [f"{label(name)}: input {path} is missing and no stage writes it"
                    for path in missing if path not in waiting]
