@@ -195,10 +195,15 @@ check_floorplan_eco = CHECK_LEVEL=$(1) CHECK_DEF=$(ECO_BUILD)/$(1)/final.def \
   CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(call eco_lefs,$(1))" CHECK_ABSTRACT=$(ECO_SLICE_LEF) \
   $(CHECK_PNR) scripts/check_floorplan.tcl
 
-check-floorplan-eco: $(ECO_BUILD)/$(SLICE)/final.def $(ECO_BUILD)/$(TOP)/final.def $(ECO_SLICE_LEF)
+# The abstracts of both levels keep the frozen size and pins.
+check-floorplan-eco: $(ECO_BUILD)/$(SLICE)/final.def $(ECO_BUILD)/$(TOP)/final.def $(ECO_SLICE_LEF) \
+		$(ECO_TOP_VIEW_DIR)/$(TOP).lef $(SLICE_LEF) $(BUILD)/$(TOP)/views/$(TOP).lef
 	@status=0; \
 	 $(call check_floorplan_eco,$(SLICE)) || status=1; \
 	 $(call check_floorplan_eco,$(TOP)) || status=1; \
+	 python3 scripts/compare_abstract.py --macro $(SLICE) $(SLICE_LEF) $(ECO_SLICE_LEF) || status=1; \
+	 python3 scripts/compare_abstract.py --macro $(TOP) $(BUILD)/$(TOP)/views/$(TOP).lef \
+	   $(ECO_TOP_VIEW_DIR)/$(TOP).lef || status=1; \
 	 exit $$status
 
 # ------------------------------------------------------------------

@@ -15,6 +15,7 @@ import sys
 # figure, label, scale, format
 FIGURES = [
     ("placed_cells", "placed cells", 1, "{:,.0f}"),
+    ("registers", "registers", 1, "{:,.0f}"),
     ("cell_area_um2", "cell area (um2)", 1, "{:,.1f}"),
     ("utilisation_pct", "utilization (%)", 1, "{:.2f}"),
     ("die_area_um2", "die area (um2)", 1, "{:,.0f}"),
