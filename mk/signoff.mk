@@ -18,7 +18,7 @@ endif
 
 # The project's checks, in the order they run
 SIGNOFF_CHECKS := check-bump-sources gatesim-scan gatesim-reset check-flat-timing check-boundary-clock check-ir-shift \
-  check-crosstalk check-floorplan check-scan-chains check-routed cell-reports equiv
+  check-crosstalk check-floorplan check-scan-chains check-routed cell-reports equiv check-model
 SIGNOFF_RESULTS := layout signoff-$(SLICE) signoff-$(TOP) $(SIGNOFF_CHECKS)
 
 # Every session of a check takes the build's thread count.
@@ -89,4 +89,5 @@ signoff:
 	$(call signoff_step,check-routed,$(signoff_make) check-routed)
 	$(call signoff_step,cell-reports,$(signoff_make) cell-reports)
 	$(call signoff_step,equiv,$(signoff_make) equiv)
+	$(call signoff_step,check-model,$(signoff_make) check-model)
 	@python3 scripts/signoff_summary.py --dir $(SIGNOFF_STEPS) --out $(SIGNOFF_DIR)/summary.txt $(SIGNOFF_RESULTS)
