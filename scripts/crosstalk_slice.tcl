@@ -205,8 +205,67 @@ proc free_stretches {blocked from to minimum} {
   return $stretches
 }
 
-# One net a track, tied to nothing, on every free stretch of it
-proc add_track_wires {layer_name offset pitch count blocked} {
+# The x intervals of a track at y that lie outside every area, in dbu,
+# or "none" when no area reaches the track
+proc outside_areas {y areas from to} {
+  set inside {}
+  foreach area $areas {
+    lassign [lmap value $area {dbu $value}] x0 y0 x1 y1
+    if {$y >= $y0 && $y <= $y1} {
+      lappend inside [list $x0 $x1]
+    }
+  }
+  if {![llength $inside]} {
+    return none
+  }
+  set outside {}
+  set start $from
+  foreach interval [lsort -integer -index 0 $inside] {
+    lassign $interval low high
+    if {$low > $start} {
+      lappend outside [list $start $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $to} {
+    lappend outside [list $start $to]
+  }
+  return $outside
+}
+
+# Reserved tracks with a slice clock wire on a track beside them, over
+# any length
+proc tracks_beside_clock {layer_name offset pitch count} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set step [$layer getPitch]
+  set base [expr {[[[block] getDieArea] yMin] + [dbu $offset]}]
+  set pitch [dbu $pitch]
+  set found [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach box [wire_boxes $net] {
+      lassign $box name x0 y0 x1 y1
+      if {$name ne $layer_name || $x1 - $x0 < $y1 - $y0} {
+        continue
+      }
+      foreach side [list -$step $step] {
+        set distance [expr {($y0 + $y1) / 2 + $side - $base}]
+        if {$distance >= 0 && $distance % $pitch == 0 && $distance / $pitch < $count} {
+          dict set found [expr {$distance / $pitch}] 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# One net a track, tied to nothing, on every free stretch of it. A
+# subset of the tracks may be taken: every step-th track from the phase
+# on, none of the skipped ones, and only inside the areas (die
+# coordinates in um) where any are given.
+proc add_track_wires {layer_name offset pitch count blocked {step 1} {phase 0} {areas {}} {skipped {}}} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set half [expr {[$layer getWidth] / 2}]
   set die [[block] getDieArea]
@@ -217,9 +276,20 @@ proc add_track_wires {layer_name offset pitch count blocked} {
   set whole 0
   set encoder [odb::dbWireEncoder]
   for {set index 0} {$index < $count} {incr index} {
+    if {$index % $step != $phase || [dict exists $skipped $index]} {
+      continue
+    }
     set blocked_here {}
     if {[dict exists $blocked $index]} {
       set blocked_here [dict get $blocked $index]
+    }
+    if {[llength $areas]} {
+      set y [expr {[$die yMin] + [dbu $offset] + $index * [dbu $pitch]}]
+      set outside [outside_areas $y $areas [$die xMin] [$die xMax]]
+      if {$outside eq "none"} {
+        continue
+      }
+      lappend blocked_here {*}$outside
     }
     set stretches [free_stretches $blocked_here [$die xMin] [$die xMax] $minimum]
     if {![llength $stretches]} {
@@ -266,10 +336,55 @@ if {$step eq "extract"} {
     # the top's bus there, so none may stand on one.
     ::check::limit slice_shapes_on_reserved_tracks \
       [expr {[dict get $kinds signal] + [dict get $kinds pin] + [dict get $kinds macro]}] max 0 shapes
-    lassign [add_track_wires $track_layer $track_offset $track_pitch $count $blocked] nets whole wires length
+    # Subset of the tracks, for the integration rule. The defaults take
+    # every free track.
+    set subset_step 1
+    set subset_phase 0
+    set subset_areas {}
+    if {[info exists ::env(CROSSTALK_TRACK_STEP)] && $::env(CROSSTALK_TRACK_STEP) ne ""} {
+      set subset_step $::env(CROSSTALK_TRACK_STEP)
+    }
+    if {[info exists ::env(CROSSTALK_TRACK_PHASE)] && $::env(CROSSTALK_TRACK_PHASE) ne ""} {
+      set subset_phase $::env(CROSSTALK_TRACK_PHASE)
+    }
+    if {[info exists ::env(CROSSTALK_TRACK_AREAS)]} {
+      set subset_areas $::env(CROSSTALK_TRACK_AREAS)
+    }
+    set skip_clock [expr {[info exists ::env(CROSSTALK_TRACK_SKIP_CLOCK)] && $::env(CROSSTALK_TRACK_SKIP_CLOCK) eq "1"}]
+    if {![string is integer -strict $subset_step] || $subset_step < 1
+        || ![string is integer -strict $subset_phase] || $subset_phase < 0 || $subset_phase >= $subset_step} {
+      error "track step '$subset_step' and phase '$subset_phase' must be integers, 1 <= step, 0 <= phase < step"
+    }
+    foreach area $subset_areas {
+      set numbers [lmap value $area {string is double -strict $value}]
+      if {$numbers ne {1 1 1 1} || [lindex $area 0] >= [lindex $area 2] || [lindex $area 1] >= [lindex $area 3]} {
+        error "track area '$area' must be x0 y0 x1 y1 in um, with x0 < x1 and y0 < y1"
+      }
+    }
+    set subset [expr {$subset_step > 1 || [llength $subset_areas] > 0 || $skip_clock}]
+    set skipped {}
+    if {$skip_clock} {
+      set skipped [tracks_beside_clock $track_layer $track_offset $track_pitch $count]
+    }
+
+    lassign [add_track_wires $track_layer $track_offset $track_pitch $count $blocked \
+      $subset_step $subset_phase $subset_areas $skipped] nets whole wires length
+    if {$subset} {
+      ::check::figure track_step $subset_step
+      ::check::figure track_phase $subset_phase
+      ::check::figure track_areas [llength $subset_areas]
+      foreach area $subset_areas {
+        ::check::row_out row track_area {*}$area
+      }
+      ::check::figure tracks_beside_clock_left_out [dict size $skipped]
+    }
     ::check::figure tracks_free_whole $whole
     ::check::figure tracks_free_in_part [expr {$nets - $whole}]
-    ::check::figure tracks_blocked [expr {$count - $nets}]
+    if {$subset} {
+      ::check::figure tracks_left_out_or_blocked [expr {$count - $nets}]
+    } else {
+      ::check::figure tracks_blocked [expr {$count - $nets}]
+    }
     ::check::figure aggressor_nets $nets
     ::check::figure aggressor_wires $wires
     ::check::figure aggressor_length $length um
