@@ -90,13 +90,13 @@ reason    = "synthesis joins equal and complementary branch-metric registers; th
 # ECO 1 against the frozen layout
 # ------------------------------------------------------------------
 # Ports, pins, outline, clock tree and every placed cell stay as release
-# 1.2 left them. No layer is held: the router moves a few neighbouring
-# wires on M1 to M6 to make way for the ECO's nets (specification,
-# ECO 1).
+# 1.2 left them. The slice's own layers, M1 to M6, are not held: the
+# router takes the ECO's nets up to M6 and moves a few neighbouring wires
+# (specification, section 14.3). Nothing may appear above them.
 [frozen]
 start  = "build/idm_slice/final.def"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
-layers = []
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"
@@ -108,6 +108,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_removed"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
