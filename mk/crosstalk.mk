@@ -35,13 +35,13 @@ XTALK_JUDGE_TRACKS ?= 0
 # A subset of the reserved tracks, for the rule of the integration notes:
 # every step-th track from the phase on (track index from the die's
 # bottom edge), inside the listed areas ({x0 y0 x1 y1} in um, slice
-# coordinates) where any are given, and with 1 in SKIP_CLOCK none with a
-# slice clock wire on a track beside it. The check's own runs take the
-# whole set.
-XTALK_TRACK_STEP       ?= 1
-XTALK_TRACK_PHASE      ?= 0
-XTALK_TRACK_AREAS      ?=
-XTALK_TRACK_SKIP_CLOCK ?= 0
+# coordinates) where any are given, and none with a slice clock wire on
+# one of the CLOCK_REACH nearest tracks on either side (0 takes them
+# all). The check's own runs take the whole set.
+XTALK_TRACK_STEP        ?= 1
+XTALK_TRACK_PHASE       ?= 0
+XTALK_TRACK_AREAS       ?=
+XTALK_TRACK_CLOCK_REACH ?= 0
 
 XTALK_MODES   ?= func shift
 XTALK_CORNERS ?= SS FF
@@ -78,7 +78,7 @@ $(XTALK_DIR)/$(1).spef $(XTALK_PARTS)/extract_$(1).txt &: $(XTALK_COMMON) FORCE
 	$$(call xtalk_run,extract_$(1),$(xtalk_env) CROSSTALK_STEP=extract CROSSTALK_CASE=$(1) \
 	  CROSSTALK_RULES=$(XTALK_RULES) CROSSTALK_SPEF=$(XTALK_DIR)/$(1).spef \
 	  CROSSTALK_TRACK_STEP=$(XTALK_TRACK_STEP) CROSSTALK_TRACK_PHASE=$(XTALK_TRACK_PHASE) \
-	  CROSSTALK_TRACK_AREAS="$(XTALK_TRACK_AREAS)" CROSSTALK_TRACK_SKIP_CLOCK=$(XTALK_TRACK_SKIP_CLOCK) \
+	  CROSSTALK_TRACK_AREAS="$(XTALK_TRACK_AREAS)" CROSSTALK_TRACK_CLOCK_REACH=$(XTALK_TRACK_CLOCK_REACH) \
 	  CROSSTALK_REPORT=$(XTALK_PARTS)/extract_$(1).txt $(XTALK_OPENROAD) $(XTALK_SCRIPT),\
 	  $(XTALK_DIR)/$(1).spef $(XTALK_PARTS)/extract_$(1).txt)
 endef

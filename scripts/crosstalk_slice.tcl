@@ -233,11 +233,14 @@ proc outside_areas {y areas from to} {
   return $outside
 }
 
-# Reserved tracks with a slice clock wire on a track beside them, over
-# any length
-proc tracks_beside_clock {layer_name offset pitch count} {
+# Reserved tracks with a slice clock wire, over any length, on one of
+# the reach nearest tracks on either side
+proc tracks_beside_clock {layer_name offset pitch count reach} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set step [$layer getPitch]
+  set sides {}
+  for {set near 1} {$near <= $reach} {incr near} {
+    lappend sides [expr {-$near * [$layer getPitch]}] [expr {$near * [$layer getPitch]}]
+  }
   set base [expr {[[[block] getDieArea] yMin] + [dbu $offset]}]
   set pitch [dbu $pitch]
   set found [dict create]
@@ -250,7 +253,7 @@ proc tracks_beside_clock {layer_name offset pitch count} {
       if {$name ne $layer_name || $x1 - $x0 < $y1 - $y0} {
         continue
       }
-      foreach side [list -$step $step] {
+      foreach side $sides {
         set distance [expr {($y0 + $y1) / 2 + $side - $base}]
         if {$distance >= 0 && $distance % $pitch == 0 && $distance / $pitch < $count} {
           dict set found [expr {$distance / $pitch}] 1
@@ -350,10 +353,16 @@ if {$step eq "extract"} {
     if {[info exists ::env(CROSSTALK_TRACK_AREAS)]} {
       set subset_areas $::env(CROSSTALK_TRACK_AREAS)
     }
-    set skip_clock [expr {[info exists ::env(CROSSTALK_TRACK_SKIP_CLOCK)] && $::env(CROSSTALK_TRACK_SKIP_CLOCK) eq "1"}]
+    set clock_reach 0
+    if {[info exists ::env(CROSSTALK_TRACK_CLOCK_REACH)] && $::env(CROSSTALK_TRACK_CLOCK_REACH) ne ""} {
+      set clock_reach $::env(CROSSTALK_TRACK_CLOCK_REACH)
+    }
     if {![string is integer -strict $subset_step] || $subset_step < 1
         || ![string is integer -strict $subset_phase] || $subset_phase < 0 || $subset_phase >= $subset_step} {
       error "track step '$subset_step' and phase '$subset_phase' must be integers, 1 <= step, 0 <= phase < step"
+    }
+    if {![string is integer -strict $clock_reach] || $clock_reach < 0} {
+      error "clock reach '$clock_reach' must be an integer of at least 0"
     }
     foreach area $subset_areas {
       set numbers [lmap value $area {string is double -strict $value}]
@@ -361,10 +370,10 @@ if {$step eq "extract"} {
         error "track area '$area' must be x0 y0 x1 y1 in um, with x0 < x1 and y0 < y1"
       }
     }
-    set subset [expr {$subset_step > 1 || [llength $subset_areas] > 0 || $skip_clock}]
+    set subset [expr {$subset_step > 1 || [llength $subset_areas] > 0 || $clock_reach > 0}]
     set skipped {}
-    if {$skip_clock} {
-      set skipped [tracks_beside_clock $track_layer $track_offset $track_pitch $count]
+    if {$clock_reach > 0} {
+      set skipped [tracks_beside_clock $track_layer $track_offset $track_pitch $count $clock_reach]
     }
 
     lassign [add_track_wires $track_layer $track_offset $track_pitch $count $blocked \
@@ -376,7 +385,8 @@ if {$step eq "extract"} {
       foreach area $subset_areas {
         ::check::row_out row track_area {*}$area
       }
-      ::check::figure tracks_beside_clock_left_out [dict size $skipped]
+      ::check::figure track_clock_reach $clock_reach
+      ::check::figure tracks_near_clock_left_out [dict size $skipped]
     }
     ::check::figure tracks_free_whole $whole
     ::check::figure tracks_free_in_part [expr {$nets - $whole}]
