@@ -435,6 +435,9 @@ above were not analysed.
 6 Routing over the slices
 =========================
 
+6.1 Reserved tracks
+-------------------
+
 Each slice routes on M1 to M6 and leaves one M6 track in every 0.192 um
 period free, at an offset of 0.144 um, so every third M6 track is
 reserved for the top. The slice's abstract closes M1 to M5 over the
@@ -458,19 +461,79 @@ In release run REL14 the top's global routing has no capacity on M6 and
 M7 over the slices, no south pin lies under a slice (section 1), and no
 top wire lies over a slice, so ``make check-crosstalk`` passes. In
 release run REL11 seven wires from scan pins under the south slices ran
-on M7 over them, and the check failed (run record R16). The same check shows why the tracks must stay empty. With a wire
-on every one of the 830 free reserved tracks of REL14's slice, the slice
-would miss setup at SS in mode func by 126.8 ps on 576 endpoints and
-hold by up to 35.8 ps; that case is not judged while the top keeps off
-the tracks. In REL12's larger slice (840 free tracks) the same case
-missed setup by 90.4 ps on 614 endpoints and hold by up to 28.9 ps, in
-run F5 setup by 81.4 ps and in REL2 by 50.3 ps (run record R09). Which
-paths set the larger REL14 figure was not read. The reserved tracks can carry the top's buses only after the
-slice is closed against them.
+on M7 over them, and the check failed (run record R16).
 
 Chip wires over the block are outside this analysis. The top's abstract
 closes M1 to M7 over the whole outline, and M8 and M9 hold the block's
 mesh, so no chip signal should be routed over the block.
+
+6.2 Tracks occupied
+-------------------
+
+With a wire on every one of the 830 free reserved tracks of REL14's
+slice, the slice would miss setup at SS in mode func by 126.8 ps on 576
+endpoints, and hold at FF by 26.7 ps in func and 22.5 ps in shift (run
+XT1, run record R20). That case is not judged while the top keeps off
+the tracks. In REL12's larger slice (840 free tracks) the same case
+missed setup by 90.4 ps on 614 endpoints, in run F5 by 81.4 ps and in
+REL2 by 50.3 ps (run record R09).
+
+The slice's clock tree has 4.9 mm of its wiring on M6, beside 336 of
+the 968 reserved tracks. With the tracks occupied its launch clock
+arrives up to 69 ps later and its capture clock 9 to 14 ps earlier,
+and the register nearest the mean clock arrival, from which the port
+budgets are counted, moves 50 ps later. The long M6 nets of the input paths add
+to this: the prior inputs, whose pins stand from 7.5 to 84.1 um on the
+east edge, and the scan inputs along the control edge. The worst path,
+from pri_sof to u_soft.in_sof, loses 69 ps on its data nets and
+132 ps in all, and 413 of the 576 misses start at registers. Hold at FF
+misses mostly on port paths, whose capture clock arrives 29 ps later.
+
+6.3 Rule for top wires
+----------------------
+
+A top wire may run over a slice of release 1.2 only on a reserved M6
+track that meets both conditions below:
+
+- it lies north of 85 um in the slice's own coordinates, clear of the
+  prior input pins (u_slice2 and u_slice3 are placed MX, so the band
+  lies on their south side in the top's coordinates)
+- the two nearest slice tracks on either side of it (0.064 and 0.128 um
+  away) carry no slice clock wire anywhere along the slice
+
+Such a wire crosses the whole slice on M6, because M7 over a slice stays
+closed. REL14's slice has 116 such tracks clear of its supply straps.
+With a wire on each of them the check's limits are met as follows (run
+XT8), against the tracks left empty.
+
+====================  ============  ============
+Limit                 Rule tracks   Empty
+====================  ============  ============
+setup, func, SS       +4.85 ps      +4.92 ps
+hold, func, FF        +11.38 ps     +11.01 ps
+setup, shift, SS      +2791.25 ps   +2791.26 ps
+hold, shift, FF       +12.17 ps     +12.23 ps
+====================  ============  ============
+
+No spacing or density rule is safe, because one wire beside a long net
+of a prior input path costs more than the 4.9 ps that those paths have.
+With every other track occupied setup misses by 72.0 or 53.9 ps and
+hold by 8.9 or 4.9 ps, depending on the phase (runs XT2 and XT5). Wires
+that never switch, as shields tied to a supply would be, still cost
+24.1 ps of setup on every track through their ground capacitance (run
+XT7). With a clock wire excluded on the nearest slice track only, setup
+is met by 0.0 ps (run XT6).
+
+The figure is repeated on any slice layout by::
+
+    make check-crosstalk XTALK_TRACK_AREAS='{0 85 185.856 185.856}' \
+      XTALK_TRACK_CLOCK_REACH=2 XTALK_JUDGE_TRACKS=1
+
+The rule holds for REL14's slice. A new slice layout moves its clock
+wires, so the check must be run again with these settings. The check
+counts the rule's tracks but does not list their positions, and its
+top_wires section does not judge a top wire against the rule, so the
+top keeps off the slices until both are in place.
 
 7 Scan
 ======

@@ -73,6 +73,14 @@ N2     5e5b718  idm_top    routed         +4.9      0         +12.4  552       0
 REL13  fc5ee93  both       make signoff   n/r       n/r       n/r    11 / 552  0    as N2       r18_outline_62
 REL14  f014adf  idm_slice  sign-off       +4.1      0         +11.4  11        0    9,430 um2   r19_release
 REL14  f014adf  idm_top    sign-off       +4.9      0         +12.4  552       0    2,753 um2   r19_release
+XT1    f014adf  idm_slice  crosstalk      -126.8    -14.06    -26.7  n/m       n/m  n/m         r20_crosstalk_tracks
+XT2    f014adf  idm_slice  crosstalk      -72.0     -4.24     -8.9   n/m       n/m  n/m         r20_crosstalk_tracks
+XT5    f014adf  idm_slice  crosstalk      -53.9     -2.88     -4.9   n/m       n/m  n/m         r20_crosstalk_tracks
+XT7    f014adf  idm_slice  crosstalk      -24.1     -0.08     +11.3  n/m       n/m  n/m         r20_crosstalk_tracks
+XT3    f014adf  idm_slice  crosstalk      -56.6     -1.35     +4.0   n/m       n/m  n/m         r20_crosstalk_tracks
+XT4    f014adf  idm_slice  crosstalk      -6.7      -0.05     +7.0   n/m       n/m  n/m         r20_crosstalk_tracks
+XT6    1f6dd2e  idm_slice  crosstalk      +0.0      0         +10.5  n/m       n/m  n/m         r20_crosstalk_tracks
+XT8    774001d  idm_slice  crosstalk      +4.9      0         +11.4  n/m       n/m  n/m         r20_crosstalk_tracks
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -112,4 +120,8 @@ is the release run of 1.1.1 (run record R17), which rebuilt REL11's
 slice and M4's top byte for byte. N1 and N2 laid out the outline of release 1.2 (run
 record R18); REL13 was a first release run of it, whose two sign-off
 steps stopped at once. REL14 is the release run of 1.2 (run record R19),
-which rebuilt N2's layout byte for byte.
+which rebuilt N2's layout byte for byte. The XT rows time REL14's routed
+slice with wires on its reserved M6 tracks (run record R20): WNS and TNS
+are setup in mode func at SS, Hold the worst hold at FF, and the layout
+is REL14's. XT2 to XT5 and XT7 ran working copies of f014adf with the
+track subset of 1f6dd2e.
