@@ -71,10 +71,10 @@ signoff-function: $(if $(filter 1,$(ECO)),$(ECO_SRC)/patched)
 	$(SIGNOFF) run $(call signoff_config,$(TOP)) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/$(TOP)_function
 	$(SIGNOFF) run $(call signoff_config,$(SLICE)) --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_function
-	$(if $(filter 1,$(ECO)),$(SIGNOFF) run signoff/$(TOP).toml --only lock,design -j $(CI_CORES) \
-	  --out $(BUILD)/signoff/$(TOP)_frozen_function)
-	$(if $(filter 1,$(ECO)),$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) \
-	  --out $(BUILD)/signoff/$(SLICE)_frozen_function)
+	if test "$(ECO)" = 1; then \
+	  $(SIGNOFF) run signoff/$(TOP).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(TOP)_frozen_function && \
+	  $(SIGNOFF) run signoff/$(SLICE).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/$(SLICE)_frozen_function; \
+	fi
 
 # Constraints and taps on each placed level
 signoff-early: $(BUILD)/$(SLICE)/place.def $(BUILD)/$(TOP)/place.def $(SLICE_VIEWS)
