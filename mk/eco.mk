@@ -226,3 +226,26 @@ check-model: $(if $(filter 1,$(ECO)),$(ECO_SRC)/patched)
 	@$(MODEL_TEST_DIR)/obj/selftest > $(MODEL_TEST_DIR)/run.log 2>&1; status=$$?; \
 	 grep -v '^- ' $(MODEL_TEST_DIR)/run.log | tail -n 3; \
 	 grep -q '^BENCH PASS' $(MODEL_TEST_DIR)/run.log && test $$status -eq 0
+
+# ------------------------------------------------------------------
+# Touched paths on sign-off's parasitics
+# ------------------------------------------------------------------
+
+# Before: the frozen layout with the start's parasitics. After: the
+# ECO'd layout with those of its sign-off run, which must have run.
+ECO_PATHS_DIR := $(ECO_BUILD)/paths
+eco_after_spef = $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef
+eco_paths_run = PATHS_LEVEL=$(1) PATHS_CORNER=$(2) PATHS_SDC=constraints/$(1)/func.sdc \
+  PATHS_REPORT=$(ECO_PATHS_DIR)/$(3)_$(1)_$(2).rpt sta -no_splash -exit -threads 2 scripts/eco_paths.tcl \
+  > $(ECO_PATHS_DIR)/$(3)_$(1)_$(2).log 2>&1 || { tail -n 5 $(ECO_PATHS_DIR)/$(3)_$(1)_$(2).log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@$(foreach level,$(SLICE) $(TOP),$(foreach corner,SS FF,\
+	  PATHS_LIBS="$(call libs,$(level),$(corner))" PATHS_NETLIST=$(BUILD)/$(level)/final.v \
+	  PATHS_SPEF=$(call eco_start_spef,$(level),$(corner)) $(call eco_paths_run,$(level),$(corner),before); \
+	  PATHS_LIBS="$(call eco_libs,$(level),$(corner))" PATHS_NETLIST=$(ECO_BUILD)/$(level)/final.v \
+	  PATHS_SPEF=$(call eco_after_spef,$(level),$(corner)) $(call eco_paths_run,$(level),$(corner),after);))
+	@grep -h '^eco_paths' $(ECO_PATHS_DIR)/before_*.rpt | sed 's/^/before /'
+	@grep -h '^eco_paths' $(ECO_PATHS_DIR)/after_*.rpt | sed 's/^/after  /'
