@@ -26,15 +26,19 @@ and under the east column (specification, section 12).
 
 Release 1.3 is ECO 1 on the layout of release 1.2 (specification,
 section 14). Two things change at the ports. The LLRs on llr_data clip
-to -15 .. +15, so -16 (10000) never leaves the block, where release 1.2
-and earlier clip to -16 .. +15. The ID register reads 0x4944_4D02,
-where release 1.2 and earlier read 0x4944_4D01, so that software can
-tell the two ranges apart. The outline, the pins, the power mesh and the
-abstracts of both levels are those of release 1.2: the ECO adds 64 cells
-to each slice and 7 to the top in place of fill, and moves no cell. The
-timing models of the slice and of the block are written again from the
-ECO'd layout at every corner; their arcs change only where the patched
-paths reach a port, which none of them does.
+to -15 .. +15, so no beat that the decoder takes carries -16 (10000),
+where release 1.2 and earlier clip to -16 .. +15. llr_data is not reset
+and is undefined while llr_valid is low. The ID register reads
+0x4944_4D02, where release 1.2 and earlier read 0x4944_4D01, so that
+software can tell the two ranges apart. The outline, the pins, the power
+mesh and the routing obstructions of both abstracts are those of release
+1.2; only the obstructions on the threshold implant layers change. The
+ECO adds 64 cells to each slice and 7 to the top in place of fill, and
+moves no cell. The timing models of the slice and of the block are
+written again from the ECO'd layout at every corner. The slice's arcs
+move little. The block's arcs from apb_paddr[5] to [11] grow by about
+43 to 57 ps at SS, since the address now also feeds the ID decode, so
+the chip must time the APB address hold again with the new models.
 
 The abstract of release 1.2 (``idm_top.lef`` of release run REL14) is a
 CLASS BLOCK macro of SIZE 456.712 BY 391.712 with 1,717 signal pins:

@@ -243,8 +243,9 @@ and the extrinsic LLRs sent to the decoder are
     E1 = sat((A1 - 2 * G * L1) >>> S, -15, 15)
 
 The range is symmetric because the decoder takes each LLR as a sign and a
-4-bit magnitude, so -16 never leaves the block. Releases up to 1.2 clip at
--16 and +15; ECO 1 (section 14) brought the symmetric range.
+4-bit magnitude, so no beat that the decoder takes carries -16. llr_data
+is not reset, so it is undefined while llr_valid is low. Releases up to
+1.2 clip at -16 and +15; ECO 1 (section 14) brought the symmetric range.
 
 5 Pass schedule
 ===============
@@ -849,45 +850,62 @@ the GDS, the slice's abstract and its timing model at each corner, each
 corner in a session of its own. The top's ECO reads the ECO'd slice's
 abstract and models, and its GDS merges the ECO'd slice's.
 
-The router makes way for the new nets by moving some wires of
-neighbouring nets, on every layer up to M6 at the slice (32 nets on M5
-and 19 on M6 besides the 224 changed ones in run E1) and up to M5 at the
-top. It was tried with the changed nets kept to M2 to M4, which moved
-more neighbours, and with the other nets marked dont_touch, which changed
-nothing. Holding whole layers needs the changed nets routed in a session
-where every other net is a special net, which was not done, so no layer
-of the slice is held.
+The top's ECO session opens the frozen database, whose slice master is
+release 1.2's abstract. The ECO'd abstract has the same size, pins and
+routing obstructions (section 14.7), which the floorplan check of the
+ECO compares.
+
+The router routes the changed nets on M1 to M6 at the slice and moves
+the wires of a few neighbouring nets: in run E1 sign-off counted 228
+nets rerouted, the 224 changed ones and 4 neighbours, and of the 19 nets
+whose M6 wiring changed, 18 are changed nets that the router took up to
+M6. At the top the 21 changed nets and one neighbour stay on M1 to M5.
+Keeping the changed nets to M2 to M4 (134 nets changed on M5 and 89 on
+M6) or to M2 to M5 (77 and 53) moved more neighbours, and marking every
+other net dont_touch changed nothing. Holding a layer would need the
+changed nets routed in a session where every other net is a special net,
+which was not done. The slice therefore keeps only the layers above its
+own, M7 to M9 and their vias, where nothing may appear.
 
 14.4 Timing of the touched paths
 --------------------------------
 
 The patch adds two gate delays to the paths into bit 0 of each lane, and
-a load to bits 1 to 4. The table gives the worst slack at the lane's bit
-0 and at every bit of the register, from the ECO's reports of run E1
-(slow corner setup, fast corner hold, in ps).
+a load to bits 1 to 4. ``make eco-paths`` times the patched ends on
+sign-off's parasitics: before the ECO on those of the frozen layout, and
+after it on those of the ECO's sign-off run. The table gives the worst
+slack at the lane's bit 0 and at every bit of the register (SS setup,
+FF hold, in ps, run E1).
 
-=============================  ========  =======
+=============================  ========  ========
 Ends                           Before    After
-=============================  ========  =======
-bit 0 of the lanes, setup      +117.7    +21.2
-bit 0 of the lanes, hold       +33.8     +39.8
-all 160 bits, setup            +107.0    +21.2
-all 160 bits, hold             +27.7     +33.2
-PRDATA bits 0 and 1, setup     +5,498.9  +5,460.5
-PRDATA bits 0 and 1, hold      +28.8     +25.1
-=============================  ========  =======
+=============================  ========  ========
+bit 0 of the lanes, setup      +122.0    +45.9
+bit 0 of the lanes, hold       +37.6     +37.4
+all 160 bits, setup            +107.9    +45.9
+all 160 bits, hold             +27.7     +31.1
+PRDATA bits 0 and 1, setup     +5,499.9  +5,467.1
+PRDATA bits 0 and 1, hold      +28.9     +23.7
+=============================  ========  ========
 
-The worst lane path runs from u_demap.half_1 through the saturation logic
-into bit 3 of lane 13 and on through the patch to bit 0. The two SLVT
-patch cells take about 50 ps of it, where RVT cells took 68 ps and left
--6.3 ps (a first trial). Neither slice nor top margin is set by the
-touched paths: their worst paths are those of release 1.2.
+The worst lane path runs from u_demap.half_1 through the saturation
+logic into bit 3 of lane 13 (AO331, 86 ps with the floor gate's load)
+and on through the patch to bit 0 of lane 13: the SLVT NOR3 takes 24 ps
+and the AO21 21 ps. The patch thus costs that path about 62 ps of its
+108 ps. The ECO's own extraction, which the script reports, reads
+the same path 25 ps worse; it decided the SLVT cells, since RVT cells
+left -6.3 ps there in a first trial, and a sign-off figure for RVT was
+not taken. The ID read's hold path now starts at apb_paddr[8] and runs
+through four patch gates (+23.7 ps, was +28.9 ps from apb_pwrite).
+Neither level's worst path is a touched one.
 
 14.5 Equivalence
 ----------------
 
 The ECO'd netlists are proved equal to the patched RTL at both levels by
-the project's equivalence step. Sign-off compares each ECO'd netlist with
+the project's equivalence step (run E1: slice in 594 s, top in 3 s). The
+same step fails on the ECO'd top against the frozen RTL (not equivalent,
+run E1). Sign-off compares each ECO'd netlist with
 the patched RTL synthesized anew (its files.synth) register by register,
 and with the patched RTL itself.
 
@@ -899,20 +917,22 @@ files and the patched RTL. Its [frozen] table starts at the level's
 frozen DEF and keeps ports, pins, outline, clock tree and placement at
 both levels. At the top, M6 to M9 and the vias between them are kept as
 well, since the top's new nets stay on M1 to M5 and the straps are not
-touched. At the slice no layer is kept (section 14.3).
+touched. At the slice M7 to M9 and their vias are kept, and M1 to M6 are
+not (section 14.3).
 
 The goals follow from the patch: at most 64 cells added at the slice (two
-a lane) and 7 at the top, no cell moved, and the removed cells and
-rerouted nets recorded. The removed cells are fill cells under the new
-cells.
+a lane) and 7 at the top, no cell moved or removed, and the rerouted nets
+recorded. Sign-off does not count fill cells; the ECO script removed 298
+fill cells at the slice and 26 at the top from under the new cells, and
+filled the gaps that they left again. The table gives sign-off's figures.
 
 ==============  ==============  ===========  ===========
 Figure          Goal            Slice (E1)   Top (E1)
 ==============  ==============  ===========  ===========
 cells added     64, 7 at most   64           7
 cells moved     0               0            0
-cells removed   recorded        298 fill     26 fill
-nets rerouted   recorded        224          21
+cells removed   0               0            0
+nets rerouted   recorded        228          22
 ==============  ==============  ===========  ===========
 
 14.7 Views
@@ -922,6 +942,10 @@ The slice's abstract keeps its size, every pin and its routing
 obstructions. Only its obstructions on the threshold implant layers
 change, where the new SLVT cells stand in what was RVT or LVT fill, and
 its timing models are written again from the ECO'd layout at SS, TT and
-FF. The top takes the ECO'd
+FF. The block's abstract likewise keeps size, pins and routing
+obstructions. The block's timing models change at the APB address
+inputs, which now reach PRDATA through the decode of section 14.2: in
+run E1 the SS model's arcs of apb_paddr[5] to [11] grew by about 43 to
+57 ps, and their pin capacitances changed. The top takes the ECO'd
 slice's GDS, netlist, SPEF and models.
 
