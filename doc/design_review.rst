@@ -31,7 +31,10 @@ release run REL11 missed, and were answered in release 1.1.1. Findings 31 to 36
 come from a reading of the outline of release 1.2 (specification,
 sections 12 and 13) against the requirements, made before its layout
 runs. None broke the outline. Each was answered in the specification or
-the flow before run N1.
+the flow before run N1. Findings 37 to 44 come from a reading of ECO 1
+(specification, section 14) against the requirements, made after the
+trial run E1 and before release run REL15. Both patches were found exact;
+the findings concern the [frozen] targets, the figures and the notes.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +413,65 @@ the flow before run N1.
      - Section 13 states that each bump lands on the M9 strap of its rail
        nearest to its point of the 40 um grid.
      - make check-bump-sources and the ir item: runs N1, REL13 and REL14.
+   * - 37
+     - No layer of the slice was held: the first ECO configuration held
+       M6 and failed (19 nets changed there, run E1), and the next one
+       listed none. Of the 19, 18 are nets that the ECO changed, and
+       sign-off counts 4 neighbours among 228 rerouted nets.
+     - high
+     - The slice keeps M7 to M9 and their vias. Keeping the changed nets
+       to lower layers moved more neighbours, and dont_touch changed
+       nothing; routing them among special nets was not done, so M1 to
+       M6 stay open (section 14.3).
+     - frozen item of the slice's ECO sign-off in run REL15.
+   * - 38
+     - The goal table counted fill cells as removed and the ECO's own
+       count of rerouted nets (224, 21), where sign-off counts 0 removed
+       and 228 and 22 rerouted.
+     - medium
+     - Section 14.6 gives sign-off's figures; cells removed is bounded
+       at 0 at both levels.
+     - goals and frozen items of both ECO sign-off runs in run REL15.
+   * - 39
+     - The integration notes said that no arc of the timing models
+       changes, but the block's apb_paddr[5] to [11] arcs grow by 43 to
+       57 ps at SS, and the ID read's hold path now starts there.
+     - medium
+     - The integration notes (section 1) and section 14.7 say so and ask
+       the chip to time the APB address hold again.
+     - the block's models of run REL15 (make handoff).
+   * - 40
+     - The touched-path table took its before column from sign-off's
+       parasitics and its after column from the ECO's own extraction,
+       so it showed a cost of 86 ps where sign-off's parasitics give 62.
+     - medium
+     - make eco-paths times both sides on sign-off's parasitics;
+       section 14.4 gives its figures.
+     - make eco-paths in runs E1 and REL15.
+   * - 41
+     - The specification said the top's ECO reads the ECO'd slice
+       abstract; the script opens the frozen database, whose slice
+       master is release 1.2's.
+     - low
+     - Section 14.3 says so; check-floorplan-eco compares both abstracts
+       (size, pins and shapes equal).
+     - check-floorplan-eco in make signoff of run REL15.
+   * - 42
+     - "-16 never leaves the block" overstated: llr_data is not reset,
+       so any value may stand on it while llr_valid is low.
+     - low
+     - Sections 3 and 4.7 and the integration notes say that no beat
+       taken carries -16.
+     - the bench's LLR range check on every beat taken (bench item of
+       the ECO sign-off runs in REL15).
+   * - 43
+     - Run E1 had no record.
+     - low
+     - Run record R21 gives E1 and REL15.
+     - run record R21.
+   * - 44
+     - The integration notes called both abstracts unchanged, but their
+       implant obstructions differ.
+     - low
+     - The notes say that size, pins and routing obstructions are kept.
+     - check-floorplan-eco in run REL15.
