@@ -13,6 +13,21 @@ idm_slice,setup_slack_ns,0.004095
 idm_slice,synth_cells,52417
 idm_slice,timed_endpoints,39304
 idm_slice,wire_length_um,444036
+idm_slice_eco,bench_line_symbols_per_kcycle,5333
+idm_slice_eco,bench_llrs_at_minus15,304964
+idm_slice_eco,bench_loaded_turnaround_cycles,295
+idm_slice_eco,cell_area_um2,9437.47
+idm_slice_eco,core_area_um2,33718.9
+idm_slice_eco,die_area_um2,34542.5
+idm_slice_eco,excepted_endpoints,0
+idm_slice_eco,exceptions,2
+idm_slice_eco,hold_slack_ns,0.011673
+idm_slice_eco,period_ns,0.714
+idm_slice_eco,power_mw,93.8258
+idm_slice_eco,setup_slack_ns,0.00424
+idm_slice_eco,synth_cells,52443
+idm_slice_eco,timed_endpoints,39304
+idm_slice_eco,wire_length_um,444435
 idm_top,bench_line_symbols_per_kcycle,5333
 idm_top,bench_loaded_turnaround_cycles,295
 idm_top,bench_turnaround_cycles,32
@@ -29,3 +44,20 @@ idm_top,setup_slack_ns,0.004903
 idm_top,synth_cells,8063
 idm_top,timed_endpoints,17146
 idm_top,wire_length_um,555960
+idm_top_eco,bench_line_symbols_per_kcycle,5333
+idm_top_eco,bench_llrs_at_minus15,304964
+idm_top_eco,bench_loaded_turnaround_cycles,295
+idm_top_eco,bench_turnaround_cycles,32
+idm_top_eco,cell_area_um2,2753.93
+idm_top_eco,core_area_um2,176962
+idm_top_eco,die_area_um2,178900
+idm_top_eco,excepted_endpoints,104
+idm_top_eco,exceptions,14
+idm_top_eco,hold_slack_ns,0.012378
+idm_top_eco,max_delays_ns,0.714
+idm_top_eco,period_ns,0.714
+idm_top_eco,power_mw,423.189
+idm_top_eco,setup_slack_ns,0.004903
+idm_top_eco,synth_cells,8049
+idm_top_eco,timed_endpoints,17146
+idm_top_eco,wire_length_um,556039
