@@ -746,23 +746,24 @@ only, and the boundary clock check also at TT.
 10 Open items
 =============
 
-The items below are open in release 1.2. signoff/pending is empty:
-release 1.1.1's utilization miss is closed by the new outline (62.1%,
-release run REL14). The mutant survivors are those of the notes of the
-idm_top testbench (tb/README.rst, section 5), which no bench run shows
-and no proof covers. The equivalence checker found each of them to
-reach its module's ports or a store's pins, so the reasoning that no
-port of the block can show them stands unproved. The bench is the same
-as in release 1.1.1 and was not changed for this release.
+The items below are open in release 1.3. signoff/pending is empty. The
+mutant survivors are those of the notes of the idm_top testbench
+(tb/README.rst, section 5). Since release 1.3 the project's bench runs
+catch each of them with a rule of the specification checked inside the
+design, but the sign-off command's bench reads the ports only, so its
+mutant check still counts them.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
-mutant survivors    top14 (staging first-beat flag), top103     a test or a      sign-off of both levels in
-                    (backward burst read at step 1), top106     proof each       release run REL14
-                    (forward write not waiting for the burst),
+mutant survivors    top14 (staging first-beat flag), top103     caught by the    sign-off of both ECO levels
+                    (backward burst read at step 1), top106     sign-off's       in release run REL15; bench
+                    (forward write not waiting for the burst),  bench            rules in run MUT2
                     slice6 (correlation block-end flag without
                     its reset)
+held layers of the  none below M7: the router moves 4           the slice's own  ECO sign-off of the slice in
+slice's ECO         neighbouring nets and takes changed nets    layers kept      REL15 (specification,
+                    up to M6                                                     section 14.3)
 ==================  ==========================================  ===============  ============================
 
 Survivor top8 (the LLR buffer's entry tag loaded in the first cycles of
@@ -770,9 +771,9 @@ a core reset) of release run REL12 is caught by the bench run
 ``corerst`` (tb/README.rst, section 5.1); in release run REL14 the top
 scores 29 of 30 mutants (96.7%).
 
-The setup margins stay small: +4.1 ps on the slice's prior
+The setup margins stay small: +4.2 ps on the slice's prior
 start-of-frame input and +4.9 ps on a prior input port of the top, in
-their sign-off runs. The flat view through the slice pins reads
+their ECO sign-off runs of REL15 (+4.1 and +4.9 ps in release 1.2). The flat view through the slice pins reads
 +24.64 ps (+6.01 ps in release 1.1.1), and the top's output ports
 +77.9 ps (+2.7 ps). The worst hold, +12.4 ps at the top and +12.75 ps
 flat, is a scan hop inside the top's prior input register, repaired to

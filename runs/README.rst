@@ -81,6 +81,10 @@ XT3    f014adf  idm_slice  crosstalk      -56.6     -1.35     +4.0   n/m       n
 XT4    f014adf  idm_slice  crosstalk      -6.7      -0.05     +7.0   n/m       n/m  n/m         r20_crosstalk_tracks
 XT6    1f6dd2e  idm_slice  crosstalk      +0.0      0         +10.5  n/m       n/m  n/m         r20_crosstalk_tracks
 XT8    774001d  idm_slice  crosstalk      +4.9      0         +11.4  n/m       n/m  n/m         r20_crosstalk_tracks
+E1     various  idm_slice  ECO sign-off   +4.2      0         +11.7  n/r       0    9,437 um2   r21_eco1
+E1     various  idm_top    ECO sign-off   +4.9      0         +12.4  n/r       0    2,754 um2   r21_eco1
+REL15  774001d  idm_slice  ECO sign-off   +4.2      0         +11.7  n/r       0    9,437 um2   r21_eco1
+REL15  774001d  idm_top    ECO sign-off   +4.9      0         +12.4  n/r       0    2,754 um2   r21_eco1
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -125,3 +129,11 @@ slice with wires on its reserved M6 tracks (run record R20): WNS and TNS
 are setup in mode func at SS, Hold the worst hold at FF, and the layout
 is REL14's. XT2 to XT5 and XT7 ran working copies of f014adf with the
 track subset of 1f6dd2e.
+
+E1 and REL15 are ECO 1 on REL14's layout (run record R21): E1 on a copy
+of REL14's build with the ECO scripts of the commits between 2531395 and
+925d663, REL15 from a clean checkout that rebuilt REL14's layout byte for
+byte before the ECO. Their rows give the sign-off command's figures on
+the ECO configurations; the ECO runs no global route of the whole level,
+so overflow reads "n/r".
+
