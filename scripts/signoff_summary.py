@@ -44,6 +44,7 @@ RULES = {
     "cell-reports": Rule("cell list and Vt mix", [(r"^Result: PASS$", 8)]),
     "equiv": Rule("equivalence to the RTL", [(r"^idm_slice equivalence: exit 0, equivalent\b", 1),
                                              (r"^idm_top equivalence: exit 0, equivalent\b", 1)]),
+    "check-model": Rule("reference model self-test", [(r"^BENCH PASS: \d+ checks$", 1)]),
 }
 
 
