@@ -18,7 +18,11 @@ Run    Commit   Made                                                        Resu
 E1     various  the ECO stages on a copy of REL14's build, between          see section 2
                 2531395 and 925d663; sign-off of both ECO configurations,
                 the project's checks and equivalence on the ECO'd layout
-REL15  774001d  ``make signoff THREADS=8``; the sign-off command with       REL15_RESULT
+REL15  774001d  ``make signoff THREADS=8``; the sign-off command with       sign-off PASS on both ECO
+                                                                            configurations, with
+                                                                            ``--record`` and with
+                                                                            ``--release``; ``make
+                                                                            signoff`` 16 of 16 PASS
                 ``--release`` on both ECO configurations; ``make
                 handoff``, ``make compliance``, ``make images``
 =====  =======  ==========================================================  ==============================
@@ -63,7 +67,7 @@ as released (changed nets on M1 to M6)          32                  19
 changed nets kept to M2 to M4                   134                 89
 changed nets kept to M2 to M5                   77                  53
 every other net marked dont_touch               32                  19
-wider fill runs for the new cells (4, 10 sites)  35                  24, 20
+wider fill runs (4 and 10 sites of clearance)   35                  24, 20
 ==============================================  ==================  ==================
 
 None held M6. The slice therefore keeps M7 to M9 and their vias only
@@ -82,7 +86,40 @@ chains) passed. E1's sign-off of the top passed every item but levels
 3 Sign-off (REL15)
 ==================
 
-SIGNOFF_TEXT
+The sign-off command passed on both ECO configurations with ``--record``
+(slice 28 items, 1,156 s; top 29 items, 1,994 s), inside ``make
+signoff``, and again with ``--release`` into folders of their own, with
+8 cores each (slice 29 items, 1,199 s; top 30 items, 1,878 s; the
+record item 17 of 17 and 19 of 19 equal, and the top's levels item on
+the slice's recorded run). The excerpts are runs/signoff_eco_slice.txt,
+runs/signoff_eco_top.txt, runs/signoff_release_eco_slice.txt and
+runs/signoff_release_eco_top.txt.
+
+Each ECO run compared the ECO'd netlist with the patched RTL synthesized
+anew (equiv, 6 of 6 items at each level) and with the patched RTL (rtl),
+ran the bench with the two port checks on the patched RTL and on both
+netlists (bench, gatesim), and judged the [frozen] table (slice 11 of
+11 items, top 12 of 12) and the goals. The bench counted 304,964 LLRs
+at -15 and none at -16 in the workload run. Mutants (96.7% / 100% at
+the slice, 96.7% / 90.0% at the top) and coverage (100% of lines and
+branches) equal release 1.2's.
+
+================================  ================  ================
+Item                              Slice             Top
+================================  ================  ================
+setup, worst mode and corner      +4.2 ps           +4.9 ps
+hold, worst mode and corner       +11.7 ps          +12.4 ps
+power, workload at TT             93.8 mW           423.2 mW
+static drop, VDD / VSS            0.40% / 0.39%     1.33% / 1.39%
+frozen, items passed              11 of 11          12 of 12
+cells added / removed / moved     64 / 0 / 0        7 / 0 / 0
+nets rerouted                     228               22
+DRC violations (deck)             0                 0
+================================  ================  ================
+
+The slice's worst setup path (pri_sof into u_soft) and the top's (a
+prior input port) are release 1.2's; the slice gained 0.1 ps of setup
+and 0.3 ps of hold on them.
 
 4 Touched paths
 ===============
@@ -156,16 +193,48 @@ REL14.
 6 Project checks (REL15)
 ========================
 
-CHECKS_TEXT
+``make signoff`` ran its 16 steps on the ECO'd layout
+(runs/make_signoff_summary.txt, runs/checks_layout.txt). Each step
+exited 0, but the run's summary ended FAIL, since its script had no rule
+to read the new step check-model; the same logs read with commit
+df70a55's script close with PASS, and the run was not repeated.
+
+=======================  =============================================  ===================
+Step                     REL15 (ECO'd layout)                           REL14
+=======================  =============================================  ===================
+flat timing, func SS     setup +5.47 ps, through the slice pins         +5.47, +24.64 ps
+                         +24.65 ps
+flat timing, hold        +12.75 ps (FF)                                 +12.75 ps
+boundary clock spread    4.75 ps at SS, 4.39 at TT, 4.17 at FF          4.75 ps at SS
+shift IR, slice / top    0.12 / 0.12%, 0.69 / 0.72%                     the same
+crosstalk                no slice shape on a reserved track; the case   -126.8 ps
+                         with every track occupied reads -115.9 ps
+                         (not judged while the top keeps off)
+scan shift, reset        104 of 104 chains (frozen stitch reports),     the same
+                         no control output unknown
+floorplan                utilization 62.2%; both ECO'd abstracts        62.1%
+                         equal the frozen ones in size and pins
+equivalence              both ECO'd levels equal the patched RTL        both levels
+                         (slice 280 s)
+cell reports             no off-list instance in any netlist or DB,     the same
+                         SLVT 10.7% and 20.8% routed
+model self-test          24,971 checks passed on the patched model      --
+=======================  =============================================  ===================
+
+``make handoff RUN=REL15`` passed with 70 files (528 MB). The ECO'd
+slice's models agree with its layout within 1.01 ps and the top's
+within 12.02 ps (both at SS), as in release 1.2.
 
 7 Not done or open
 ==================
 
 - No layer of the slice below M7 is held (section 2).
+- REL15's ``make signoff`` summary ended FAIL for want of a reading rule
+  for its check-model step, which passed; it was read again, not rerun.
 - The sign-off command's mutant check still counts top survivors 14,
   103 and 106 and slice survivor 6; the bench's slice rules catch them
   in the project's runner only (tb/README.rst, section 5).
 - The RVT patch was judged on the script's extraction only.
-- The ECO'd slice's views were not compared with flat timing beyond the
-  project's checks; the block model's APB address arcs grew (section 14.7
-  of the specification) and integration must time that hold again.
+- The crosstalk rule of run XT8 was not run again on the ECO'd slice.
+- The block model's APB address arcs grew by 43 to 57 ps at SS
+  (specification, section 14.7); integration must time that hold again.
