@@ -294,8 +294,10 @@ presetn    4 pclk cycles   returns the APB registers to their defaults, which ar
                            sent to the core
 =========  ==============  ==============================================================
 
-sym_ready, pri_ready and llr_valid are low while the core reset is
-active, and apb_pready is low while the APB reset is active. After the
+sym_ready, pri_ready and llr_valid are low from the fourth clk edge
+after rst_n falls, and apb_pready from the fourth pclk edge after
+presetn falls. A transfer or access completed at an earlier edge is
+served as before the reset, which then clears it. After the
 core reset is released, the core requests the configuration, and
 sym_ready and pri_ready stay low until it has arrived. The core takes a
 configuration only while the synchronized presetn is high, so a core
@@ -608,8 +610,11 @@ ways of releasing a tag therefore carry a rule for the decoder
 (specification, section 5.4).
 
 Before software writes FLUSH, the decoder must hold llr_ready low,
-finish any prior stream that it has begun, discard every pass whose
-priors it has not returned, and confirm this to software. Software then
+finish any prior stream that it has begun, discard every pass that it
+has received whole and whose priors it has not returned, and keep a
+pass that it has received in part: it takes the rest once llr_ready
+rises and returns that pass's priors. It then confirms this to
+software. Software then
 writes FLUSH and waits until XFER[0] reads 0, and the decoder raises
 llr_ready again.
 

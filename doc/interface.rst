@@ -128,7 +128,8 @@ Address  Name      Access  Fields
 0x000    ID        RO      [31:0] 0x4944_4D02 (0x4944_4D01 up to release 1.2)
 0x004    CFG       RW      [3:0] BM_SHIFT (12), [6:4] LLR_SHIFT (4), [11:8] PRIOR_GAIN (4)
 0x008    CMD       WO      [0] FLUSH: write 1 to release every tag that awaits priors,
-                           only after the decoder has discarded the passes it owes
+                           only after the decoder has discarded the whole passes
+                           whose priors it owes
 0x00C    STATUS    RW1C    [0] SYM_SOF_ERR, [1] PRI_TAG_ERR, [2] PRI_SOF_ERR,
                            [3] LOCKSTEP_ERR, [4] SLICE_ERR
 0x010    XFER      RO      [0] a configuration transfer is waiting or in flight,
@@ -137,8 +138,9 @@ Address  Name      Access  Fields
 
 Reset values are in brackets. Bits not listed read zero and ignore
 writes. CMD reads zero. STATUS bits are set by events in the core and
-cleared by writing 1; an event that arrives in the cycle of a clearing
-write stays set.
+cleared by writing 1. An event that arrives in the cycle of a clearing
+write stays set. An event is in STATUS within 8 pclk cycles, with pclk
+at 10 ns.
 
 4 Meeting requests
 ==================
@@ -173,7 +175,8 @@ group has taken again                      new group without a flag, so the deco
                                            discards what it owes before FLUSH and before
                                            rst_n is released (specification section 5.4)
 APB access during the APB reset            apb_pready stays low until the reset has ended;
-                                           the access then completes on the default values
+                                           the access then completes, a read returns the
+                                           default values and a write takes effect
 APB access during the core reset           completes normally; a CFG write is sent to the
                                            core after the reset ends
 CFG written or APB reset while groups run  each group keeps the values latched when its

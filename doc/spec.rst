@@ -91,8 +91,8 @@ LLR beat           lane k (slice k) at llr_data[160k+159:160k]
 
 Index j numbers the eight bits of a symbol as j = 2d + b, with dimension
 d = 0 (XI), 1 (XQ), 2 (YI), 3 (YQ) and Gray bit b = 0 (sign bit) or 1
-(magnitude bit). Beat w of a pass carries symbols 4w to 4w+3 of each
-lane's frame. Priors are 4-bit two's complement, LLRs 5-bit two's
+(magnitude bit). Beat w of a pass or of a prior stream carries symbols
+4w to 4w+3 of each lane's frame. Priors are 4-bit two's complement, LLRs 5-bit two's
 complement from -15 to +15 (-16 up to release 1.2), and a positive value
 favours bit value 0.
 
@@ -289,9 +289,11 @@ its pass ends when every pass runs at full rate.
 The decoder returns priors for passes 1 and 2 only, as 256 beats with
 pri_sof on the first and the tag of the pass, one stream at a time. A tag
 awaits priors from the cycle after the last LLR beat of its pass 1 or 2
-has left the block until its stream has been taken. A stream whose tag
-does not await priors is accepted, dropped and flagged (PRI_TAG_ERR), so a
-wrong tag can never block the loop. A tag whose priors never come keeps
+has left the block until its stream has been taken. A stream whose
+pri_sof beat is taken in the cycle of the pass's last LLR beat, or
+earlier, is early. A stream whose tag does not await priors is accepted,
+dropped and flagged (PRI_TAG_ERR), so a wrong tag can never block the
+loop. A tag whose priors never come keeps
 its stores until a core reset or the FLUSH command releases it.
 
 The pass that follows a prior stream may start as soon as the last prior
@@ -309,11 +311,15 @@ then be left over for the next group on the tag. The block cannot detect
 this, so both ways of releasing a tag carry a rule for the decoder.
 
 Before FLUSH is written, the decoder must hold llr_ready low, finish any
-prior stream that it has begun, discard every pass whose priors it has
-not returned, and confirm this to software. Software then writes FLUSH
+prior stream that it has begun, discard every pass that it has received
+whole and whose priors it has not returned, and keep a pass that it has
+received in part: it takes the rest once llr_ready rises and returns
+that pass's priors. It then confirms this to software. Software then writes FLUSH
 and waits until XFER[0] reads 0, when the core has acted on it, and the
 decoder raises llr_ready again. No pass can end while llr_ready is low,
-so FLUSH releases exactly the tags of the discarded passes.
+so FLUSH releases exactly the tags of the discarded passes. An APB reset
+may drop a FLUSH that XFER[0] still shows, and software then writes it
+again.
 
 Before rst_n is released, the decoder must discard every pass that it has
 received from the block, whole or in part, and every prior stream that it
@@ -498,6 +504,7 @@ register is framed one cycle after it was taken, sym_ready looks one beat
 further ahead: while the frame in progress holds 127 beats, counting the
 beat in the input register, sym_ready is also low while the macro of the
 following frame is not accepting, whatever the beat at the port.
+sym_ready is a register, so this acts on the next cycle.
 
 9.2 Priors and LLRs
 -------------------
@@ -567,14 +574,19 @@ rst_n      clears every frame, tag, slot, stream, pass, stall   8 clk cycles
            on release the core requests the configuration,
            and sym_ready and pri_ready stay low until it has
            arrived; memory contents are not cleared
-presetn    returns the APB registers to their defaults; the     4 pclk cycles
-           defaults are then sent to the core, which applies
-           them to groups whose pass 1 is commanded later
+presetn    returns the APB registers to their defaults and      4 pclk cycles
+           clears STATUS; the defaults reach the core within
+           60 clk cycles after presetn rises, with pclk at
+           10 ns, and apply to groups whose pass 1 is
+           commanded later; events raised before presetn
+           rises may be lost
 =========  ==================================================  ==============
 
-No port accepts a transfer while the logic behind it is in reset:
-sym_ready, pri_ready and llr_valid are low while the core reset is active,
-and apb_pready is low while the APB reset is active. The rst_n length
+No port accepts a transfer while the logic behind it is in reset.
+sym_ready, pri_ready and llr_valid are low from the fourth clk edge after
+rst_n falls, and apb_pready from the fourth pclk edge after presetn
+falls. A transfer or access completed at an earlier edge is served as
+before the reset, which then clears it. The rst_n length
 covers the two synchronizer stages, the two distribution registers and
 two cycles of margin; after it every pipeline has seen at least one
 active cycle. A prior beat taken in the cycle before the core reset can
@@ -594,7 +606,7 @@ the request of the last transfer stands at one, the core takes the
 transfer register again at once, since it always holds the last
 configuration sent, and sym_ready and pri_ready may rise 5 cycles after
 the release. Otherwise the core's request brings a new transfer within 40
-cycles. A CFG write made during the core reset follows within 40 cycles of
+cycles, and sym_ready and pri_ready rise within 42 cycles of the release. A CFG write made during the core reset follows within 40 cycles of
 the release, before any group that arrives after the reset can be loaded.
 
 The core takes a configuration transfer only while presetn, synchronized
