@@ -75,7 +75,8 @@
       "+test=rstsweep",
       "+test=cfgchange",
       "+test=flush",
-      "+test=prisof"
+      "+test=prisof",
+      "+test=xferrst"
     ]
   },
   "macros": [

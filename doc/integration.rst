@@ -299,7 +299,13 @@ after rst_n falls, and apb_pready from the fourth pclk edge after
 presetn falls. A transfer or access completed at an earlier edge is
 served as before the reset, which then clears it. After the
 core reset is released, the core requests the configuration, and
-sym_ready and pri_ready stay low until it has arrived. The core takes a
+sym_ready and pri_ready stay low until it has arrived, at most 42
+cycles. The two transfers between clk and pclk keep their state through
+a core reset, since the APB reset alone clears either side of them. A
+transfer that waits when the core reset begins, or that a CFG write or
+FLUSH starts during it, reaches the core after the release, and XFER[0]
+reads 1 until then. Status events raised before a core reset reach
+STATUS. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of

@@ -548,7 +548,8 @@ synchronized into pclk.
 
 Status flows the other way on the same scheme. The clk side collects
 error events, moves them into a transfer register when no transfer is in
-flight, and toggles a request. The pclk side adds them to STATUS.
+flight, and toggles a request. The pclk side adds them to STATUS. Both
+sides of each transfer are cleared by the APB reset alone (section 10).
 
 A CFG write is taken by the core within 40 clk cycles after the APB
 access ends, with pclk at 10 ns. A group whose pass 1 is commanded later
@@ -579,7 +580,7 @@ presetn    returns the APB registers to their defaults and      4 pclk cycles
            60 clk cycles after presetn rises, with pclk at
            10 ns, and apply to groups whose pass 1 is
            commanded later; events raised before presetn
-           rises may be lost
+           rises may be lost (see below)
 =========  ==================================================  ==============
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -601,13 +602,25 @@ idm_soft's input register to idm_decide, in its first cycle. From the
 second cycle of the reset to its release no prior beat, block correlation,
 branch metric, trellis-store read or phase decision moves on.
 
-After a core reset the clk side's acknowledge register starts at zero. If
-the request of the last transfer stands at one, the core takes the
-transfer register again at once, since it always holds the last
-configuration sent, and sym_ready and pri_ready may rise 5 cycles after
-the release. Otherwise the core's request brings a new transfer within 40
-cycles, and sym_ready and pri_ready rise within 42 cycles of the release. A CFG write made during the core reset follows within 40 cycles of
-the release, before any group that arrives after the reset can be loaded.
+The two transfers between clk and pclk keep their state through a core
+reset. Each side of a handshake is cleared by the APB reset alone: the
+pclk side by presetn synchronized into pclk, the clk side (the
+configuration acknowledge, and the status events collected, transfer
+register and request) while presetn synchronized into clk is low. The
+core takes a configuration transfer only while neither reset is active.
+The core reset clears the core's copy of the configuration, the core
+then requests it, and the pclk side starts a transfer once none is in
+flight. A transfer that waits when the core reset begins, or that a CFG
+write or FLUSH starts during it, is taken after the release, and XFER[0]
+reads 1 until then. sym_ready and pri_ready rise within 42 cycles of the
+release, and a CFG write made during the core reset reaches the core
+before any group that arrives after the reset can be loaded. Status
+events raised before a core reset reach STATUS.
+
+While presetn synchronized into clk is low, the status transfer register
+holds its value, because pclk may still take it until its own side is
+cleared. Events raised before presetn rises, or in the 3 clk cycles
+after, may be lost.
 
 The core takes a configuration transfer only while presetn, synchronized
 into clk by two flops, is high. Until presetn has been low for its minimum
@@ -961,3 +974,73 @@ run E1 the SS model's arcs of apb_paddr[5] to [11] grew by about 43 to
 57 ps, and their pin capacitances changed. The top takes the ECO'd
 slice's GDS, netlist, SPEF and models.
 
+
+15 ECO 2
+========
+
+15.1 Change
+-----------
+
+The clk side of both transfers between clk and pclk (section 9.3) was
+cleared by the core reset, and their pclk side only by the APB reset. A
+core reset could thus leave the two sides of a handshake out of step. A
+CFG write or FLUSH just after a core reset toggled the request to the
+value that the cleared acknowledge held, so XFER[0] read 0 before the
+core had taken anything, and a write made during the reset could read
+as answered. A status request in flight was withdrawn, or its transfer
+register was cleared while pclk took it, so an event raised shortly
+before a core reset could be lost. ECO 2 changes the top alone, after
+ECO 1 (section 15.3), and changes the reset of the clk side as below
+(section 10).
+
+==========================  =============================  ==========================
+Register                    Release 1.3                    ECO 2
+==========================  =============================  ==========================
+acknowledge (cfg_ack)       cleared by the core reset      cleared by the APB reset;
+                                                           moves only outside the
+                                                           core reset
+status request and events   cleared by the core reset      cleared by the APB reset
+(sts_req, sts_collect)
+status transfer register    cleared by the core reset      held while the APB reset
+(sts_data)                                                 is seen in clk
+==========================  =============================  ==========================
+
+The ID register still reads 0x4944_4D02. The slices are those of ECO 1.
+
+15.2 Patch logic
+----------------
+
+apb_active is presetn synchronized into clk, whose second flop has only
+an inverted output, so an inverter makes the true level. With request
+the synchronized cfg_req, the acknowledge's next value is
+
+    cfg_ack' = apb_active & (core_rst_n ? request : cfg_ack)
+
+which the AO32 that drove it still builds (A1 A2 A3 + B1 B2). Its A1
+input is the inverted enable core_rst_n & ~take of the core's
+configuration registers. That net has wires on M6 and M7, which the
+ECO must leave as they are, so it keeps its pins. With the core reset released that input is the take itself,
+apb_active & (request != cfg_ack), and with it active it is 1, so A2
+(core_rst_n), A3 (request) and B1 (cfg_ack) keep their nets, and B2
+takes apb_active & ~(core_rst_n & ~request) from a new AND2 and NOR2.
+In the status sender's own logic, the 8 inputs that took the core reset
+take apb_active in the same polarity, 5 true and 3 inverted. No gate of
+that logic drives anything but the sender's 11 registers, which the
+script checks. Each bit of sts_data then takes
+
+    sts_data' = (~apb_active & sts_data) | D
+
+from its old data input D, in an AO21, so that the word holds while the
+APB reset is seen in clk. ECO 2 thus adds 8 cells: the inverter, the
+AND2, the NOR2 and five AO21. No register is added.
+
+15.3 ECO procedure
+------------------
+
+The top's ECO script of section 14.3 makes both ECOs in one session on
+the frozen database, ECO 1 first, and routes their changed nets
+together. The script finds every object of ECO 2 by query: the
+registers by name, the reset nets by tracing each input back through
+buffers and inverters to the synchronizer's flop, and it stops if the
+logic does not have the structure above. ECO 1's cells are placed
+before ECO 2's and take the places that they have in release 1.3.

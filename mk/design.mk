@@ -8,8 +8,8 @@ ECO       ?= 1
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC   ?= $(ECO_BUILD)/src
 
-# Release 1.3 is ECO 1 on the frozen layout of release 1.2. The sign-off
-# runs, the project's checks and the hand-off judge the ECO's results;
+# Release 1.4 is ECOs 1 and 2 on the frozen layout of release 1.2. The
+# sign-off runs, the project's checks and the hand-off judge the ECOs' results;
 # ECO=0 turns them back to the frozen release, whose layout is built
 # first in either case.
 ifeq ($(ECO),1)

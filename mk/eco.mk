@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.mk : ECO 1 on the frozen routed layout of both levels
+# eco.mk : ECOs 1 and 2 on the frozen routed layout of both levels
 # ------------------------------------------------------------------
 # Include after mk/flow.mk, whose levels, libraries and stages it uses.
 

@@ -1,0 +1,380 @@
+# ------------------------------------------------------------------
+# tb2.patch : ECO 2 bench, transfers across a core reset
+# ------------------------------------------------------------------
+
+--- a/tb/idm_tb.sv
++++ b/tb/idm_tb.sv
+@@ -1293,8 +1293,8 @@
+     if (v !== exp) fail($sformatf("read 0x%08h from 0x%03h, expected 0x%08h", v, addr, exp));
+   endtask
+ 
+-  task automatic cfg_write(input logic [31:0] v);
+-    apb_write(ADDR_CFG, v);
++  task automatic cfg_write(input logic [31:0] v, input bit now = 1'b0);
++    apb_write(ADDR_CFG, v, now);
+     apb_cfg = v & CFG_FIELDS;
+     hist_add(apb_cfg, apb_end);
+   endtask
+@@ -1980,6 +1980,289 @@
+   endtask
+ 
+   // ==================================================================
++  // Transfers across a core reset
++  // ==================================================================
++  localparam int XFER_READS     = 40;
++  localparam int XFER_SETTLED   = 3;
++  localparam int AFTER_FIRST    = 0;
++  localparam int AFTER_LAST     = 24;
++  localparam int INSIDE_FIRST   = 10;
++  localparam int INSIDE_LAST    = 40;
++  localparam int INSIDE_LENGTH  = 600;
++  localparam int INSIDE_READS   = 8;
++  localparam int LEAD_FIRST     = 3;
++  localparam int LEAD_LAST      = 65;
++  localparam int STATUS_WAIT    = 20;
++  localparam int PASS1_BEATS    = 32;
++
++  int          xfer_case = 0;
++  int          xfer_trials [1:3] = '{0, 0, 0};
++
++  // clk edges from each core release to sym_ready and pri_ready both high
++  bit          ready_wait = 1'b0;
++  longint      ready_release = 0;
++  int          ready_count = 0;
++  int          ready_after_min = 0;
++  int          ready_after_max = 0;
++  int          ready_later_max = 0;
++
++  always @(posedge rst_n) begin
++    ready_wait = 1'b1;
++    ready_release = cycle;
++  end
++
++  always @(negedge clk) begin
++    if (rst_n !== 1'b1) ready_wait = 1'b0;
++    else if (ready_wait && sym_ready === 1'b1 && pri_ready === 1'b1) begin
++      int after;
++      ready_wait = 1'b0;
++      after = int'(cycle - ready_release);
++      if (ready_count == 0 || after < ready_after_min) ready_after_min = after;
++      if (after > ready_after_max) ready_after_max = after;
++      if (ready_count > 0 && after > ready_later_max) ready_later_max = after;
++      ready_count++;
++      if (verbose) $display("cycle %0d: sym_ready and pri_ready high %0d clk edges after the core reset ended",
++                            cycle, after);
++    end
++  end
++
++  function automatic string write_text(input bit flush);
++    return flush ? "FLUSH" : "CFG";
++  endfunction
++
++  // XFER access next to the one that has just ended
++  task automatic xfer_read_next(output logic [31:0] v);
++    #2.0;
++    apb_read(ADDR_XFER, v, 1'b1);
++  endtask
++
++  task automatic xfer_write(input bit flush, input logic [31:0] v);
++    if (flush) apb_write(ADDR_CMD, 32'h1, 1'b1);
++    else cfg_write(v, 1'b1);
++  endtask
++
++  // Pass 1 of the group loaded since the release, judged against the
++  // value written alone
++  task automatic xfer_group_uses(input logic [31:0] v, input string where);
++    int g;
++    g = src_limit - 1;
++    wait_first(g, 1);
++    if (g_ncand[g] != 1 || g_cand[g][0] !== v)
++      fail($sformatf("bench: group %0d after %s not judged against %s alone", g, where, cfg_text(v)));
++    repeat (PASS1_BEATS) @(posedge clk);
++  endtask
++
++  // ------------------------------------------------------------------
++  // Case 1: write just after a core reset of 8 clk cycles
++  // ------------------------------------------------------------------
++  // The reset is placed so that its release comes exactly offset clk
++  // edges before the pclk edge that ends the write, and XFER is read in
++  // the access right after the write.
++  task automatic xfer_after_release(input bit flush, input int offset, input logic [31:0] v);
++    realtime     write_end, lower;
++    longint      released;
++    logic [31:0] x;
++    bit          cleared;
++    int          settled;
++    string       what, reads;
++    what = $sformatf("case 1, %s write %0d clk cycles after the core reset ended", write_text(flush), offset);
++    @(posedge pclk);
++    write_end = $realtime + 30.0;
++    lower = write_end - (offset + 9) * period_ns;
++    fork
++      begin
++        @(posedge clk);
++        while ($realtime + period_ns <= lower) @(posedge clk);
++        core_reset_start();
++        #(8.0 * period_ns);
++        core_reset_end();
++        released = cycle;
++        if (!flush) begin
++          src_limit = src_group + 1;
++          src_kick();
++        end
++      end
++      begin
++        @(posedge pclk);
++        #2.0;
++        xfer_write(flush, v);
++      end
++    join
++    if (apb_end - released != offset)
++      fail($sformatf("bench: %s ended %0d clk cycles after the release", what, apb_end - released));
++
++    // bit 0 set at once, and clear for good once it has cleared
++    cleared = 1'b0;
++    settled = 0;
++    reads = "";
++    for (int i = 1; i <= XFER_READS && settled < XFER_SETTLED; i++) begin
++      xfer_read_next(x);
++      reads = {reads, $sformatf(" 0x%0h", x)};
++      if (x[31:2] !== '0)
++        fail($sformatf("%s: XFER read %0d gives 0x%08h", what, i, x));
++      if (i == 1 && x[0] !== 1'b1)
++        fail($sformatf("%s: XFER read %0d gives 0x%08h, bit 0 clear before the transfer was taken", what, i, x));
++      if (cleared && x[0] !== 1'b0)
++        fail($sformatf("%s: XFER read %0d gives 0x%08h, bit 0 set again after it had cleared", what, i, x));
++      if (x[0] === 1'b0) cleared = 1'b1;
++      if (x[1:0] === 2'b00) settled++;
++    end
++    if (settled < XFER_SETTLED)
++      fail($sformatf("%s: XFER still reads 0x%08h after %0d reads", what, x, XFER_READS));
++    if (verbose) $display("cycle %0d: %s: XFER reads%0s", cycle, what, reads);
++    if (!flush) xfer_group_uses(v, what);
++    xfer_trials[1]++;
++  endtask
++
++  // ------------------------------------------------------------------
++  // Case 2: write inside a long core reset
++  // ------------------------------------------------------------------
++  task automatic xfer_inside_reset(input bit flush, input int offset, input logic [31:0] v);
++    realtime     write_end, lower, fall;
++    longint      fell;
++    logic [31:0] x;
++    string       what, reads;
++    what = $sformatf("case 2, %s write %0d clk cycles after the core reset started", write_text(flush), offset);
++    @(posedge pclk);
++    write_end = $realtime + 40.0;
++    lower = write_end - (offset + 1) * period_ns;
++    fork
++      begin
++        @(posedge clk);
++        while ($realtime + period_ns <= lower) @(posedge clk);
++        core_reset_start();
++        fell = cycle;
++        fall = $realtime;
++      end
++      begin
++        @(posedge pclk);
++        @(posedge pclk);
++        #2.0;
++        xfer_write(flush, v);
++      end
++    join
++    if (apb_end - fell != offset)
++      fail($sformatf("bench: %s ended %0d clk cycles after the fall", what, apb_end - fell));
++
++    // The write waits for the release, so bit 0 stays set. Bit 1 may lag
++    // the fall by the reset synchronizer, the core's request register and
++    // the request's two flops into pclk, 3 clk and 3 pclk periods in all.
++    reads = "";
++    for (int i = 1; i <= INSIDE_READS; i++) begin
++      bit requested;
++      xfer_read_next(x);
++      reads = {reads, $sformatf(" 0x%0h", x)};
++      requested = $realtime - fall >= 3.0 * period_ns + 30.0;
++      if (x !== 32'h3 && (requested || x !== 32'h1))
++        fail({$sformatf("%s: XFER read %0d gives 0x%08h, expected 0x00000003", what, i, x),
++              requested ? "" : " or 0x00000001"});
++    end
++    if (verbose) $display("cycle %0d: %s: XFER reads%0s", cycle, what, reads);
++    if (rst_n !== 1'b0 || $realtime - fall > (INSIDE_LENGTH - 8) * period_ns)
++      fail($sformatf("bench: %s: XFER reads not inside the reset", what));
++    #(INSIDE_LENGTH * period_ns - ($realtime - fall));
++    core_reset_end();
++    core_configured();
++    xfer_idle();
++    xfer_trials[2]++;
++  endtask
++
++  // ------------------------------------------------------------------
++  // Case 3: error event shortly before a core reset
++  // ------------------------------------------------------------------
++  // rst_n falls 0.31 clk periods after the lead-th clk edge that follows
++  // the edge taking the error beat.
++  task automatic xfer_event_before_reset(input bit prior, input int lead);
++    int          flag;
++    longint      taken;
++    logic [31:0] v;
++    string       what;
++    flag = prior ? ST_PRI_SOF : ST_SYM_SOF;
++    what = $sformatf("case 3, %s %0d clk cycles before the core reset",
++                     prior ? "PRI_SOF_ERR" : "SYM_SOF_ERR", lead);
++    if (status_exp != '0) fail($sformatf("bench: %s: STATUS expected 0x%02h before the event", what, status_exp));
++    if (prior) begin
++      sq_push(S_STRAY, 0, 1, 0, 1, cycle, 1'b0);
++    end else begin
++      // presented between edges, clear of the drivers' own process
++      @(negedge clk);
++      inj_stray[src_group][src_fpos] = 1'b1;
++      src_kick();
++      src_on = 1'b0;
++    end
++    for (int i = 0; !status_exp[flag]; i++) begin
++      if (i == 100) fail($sformatf("bench: %s: error beat not taken", what));
++      @(negedge clk);
++    end
++    taken = cycle;
++    inj_stray[src_group][src_fpos] = 1'b0;
++    repeat (lead - 1) @(negedge clk);
++    core_reset_start();
++    if (cycle - taken != lead)
++      fail($sformatf("bench: %s: reset started %0d clk cycles after the event", what, cycle - taken));
++    #(8.0 * period_ns);
++    core_reset_end();
++
++    repeat (STATUS_WAIT) @(posedge pclk);
++    #2.0;
++    apb_read(ADDR_STATUS, v, 1'b1);
++    if (v !== {27'd0, status_exp})
++      fail($sformatf("%s: STATUS reads 0x%02h, expected 0x%02h (bits: 0 SYM_SOF 1 PRI_TAG 2 PRI_SOF)",
++                     what, v, status_exp));
++    apb_write(ADDR_STATUS, {27'd0, status_exp});
++    status_exp = '0;
++    core_configured();
++    xfer_trials[3]++;
++  endtask
++
++  task automatic run_xferrst();
++    logic [31:0] v;
++    void'($value$plusargs("xfercase=%d", xfer_case));
++    pri_delay = -1;
++
++    // The start leaves two transfers since the APB reset, its defaults and
++    // the core's request, so one write sets the request toggle to one. No
++    // other write comes between trials, each of which adds two.
++    cfg_write(cfg_word(9, 3, 7));
++    xfer_idle();
++
++    if (xfer_case == 0 || xfer_case == 1)
++      for (int offset = AFTER_FIRST; offset <= AFTER_LAST; offset++) begin
++        v = cfg_word(4 + offset % 9, (offset % 2 == 1) ? 2 : 5, 1 + offset % 15);
++        xfer_after_release(1'b0, offset, v);
++        xfer_after_release(1'b1, offset, v);
++      end
++
++    if (xfer_case == 0 || xfer_case == 2)
++      for (int offset = INSIDE_FIRST; offset <= INSIDE_LAST; offset++) begin
++        v = cfg_word(3 + offset % 12, 1 + offset % 6, 15 - offset % 13);
++        xfer_inside_reset(1'b0, offset, v);
++        xfer_inside_reset(1'b1, offset, v);
++      end
++
++    if (xfer_case == 0 || xfer_case == 3)
++      for (int lead = LEAD_FIRST; lead <= LEAD_LAST; lead++) begin
++        xfer_event_before_reset(1'b0, lead);
++        xfer_event_before_reset(1'b1, lead);
++      end
++
++    // one whole group on the last value written
++    v = cfg_word(7, 4, 11);
++    cfg_write(v);
++    xfer_idle();
++    src_limit = src_group + 1;
++    src_on = 1'b1;
++    wait_done(groups_done + 1);
++    if (g_ncand[src_group - 1] != 1 || g_cand[src_group - 1][0] !== v)
++      fail("bench: last group not judged against the last value written");
++    $display("core releases: %0d, sym_ready and pri_ready high %0d to %0d clk edges after each, %0d at most after the first",
++             ready_count, ready_after_min, ready_after_max, ready_later_max);
++    for (int c = 1; c <= 3; c++)
++      $display("FIGURE xferrst_case%0d_trials %0d", c, xfer_trials[c]);
++    $display("FIGURE xferrst_ready_after_release_max %0d", ready_after_max);
++  endtask
++
++  // ==================================================================
+   // LLR range and ID checks, at the ports
+   // ==================================================================
+   // Both report with $error and let the run go on, so that a design that
+@@ -2093,6 +2376,7 @@
+       "stall":     max_cycles = 20000;
+       "cfgchange": max_cycles = 18000;
+       "flush":     max_cycles = 18000;
++      "xferrst":   max_cycles = 150000;
+       default:     max_cycles = 10000;
+     endcase
+     $display("run %s seed %0d clk period %.3f ns", test, seed, p);
+@@ -2126,6 +2410,7 @@
+       "cfgchange":  run_cfgchange();
+       "flush":      run_flush();
+       "prisof":     run_prisof();
++      "xferrst":    run_xferrst();
+       default:      fail({"unknown run ", test});
+     endcase
+     finish_run();
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -85,6 +85,16 @@
+ STATUS                         read at the end of the run, equal to the events the bench
+                                caused (mirrored from the frame and stream rules), then
+                                cleared and read back as zero
++XFER after a core reset        in run xferrst, the access that follows a CFG or FLUSH
++                               write ending 0 to 24 clk cycles after a core reset reads
++                               XFER[0] as 1, and XFER[0] stays 0 once it has read 0
++                               until the next write
++XFER inside a core reset       in run xferrst, XFER reads 0x3 in each access after a
++                               write made during a core reset, up to the release; XFER[1]
++                               may lag the reset's start by 3 clk and 3 pclk periods
++STATUS across a core reset     in run xferrst, an error event taken 3 or more clk cycles
++                               before a core reset is set in STATUS 20 pclk cycles after
++                               the release
+ ID                             ID reads 0x4944_4D02 at start (section 6)
+ APB                            CFG, CMD and unmapped addresses at start; no wait state
+                                outside an APB reset
+@@ -191,11 +201,24 @@
+              discarded stream would have come
+ prisof       a stream cut after 100 beats by another stream's pri_sof, then a stray prior
+              beat; PRI_SOF_ERR checked after each, and the later full stream used
++xferrst      transfers across a core reset, each trial with a reset of its own. Case 1: a CFG
++             and a FLUSH write ending 0 to 24 clk cycles after a reset of 8 cycles, XFER read
++             from the next access until idle, and pass 1 of a group loaded from the release
++             checked against each CFG value. Case 2: a CFG and a FLUSH write ending 10 to 40
++             clk cycles into a reset of 600 cycles, then 8 XFER reads inside it. Case 3: a
++             stray symbol beat and a stray prior beat 3 to 65 clk cycles before a reset of 8
++             cycles, STATUS read 20 pclk cycles after the release and cleared. One write
++             before case 1 sets the request toggle to one, and no other write comes
++             between trials, each of which adds two transfers (the core's request and its
++             write). Prints the trials of each case and ``xferrst_ready_after_release_max``
++             (clk edges from a release to both readies high); last, one whole group
+ ===========  ================================================================================
+ 
+ ``+verbose`` prints the start and end of every pass, the resets and the
+ ready outputs after a core reset. In the ``rstsweep`` run, ``+points=N``
+-limits the sweep to its first N offsets.
++limits the sweep to its first N offsets. In the ``xferrst`` run,
++``+xfercase=N`` runs case N (1 to 3) alone before the last group, and
++``+verbose`` also prints the XFER reads of cases 1 and 2.
+ 
+ 4 Running
+ =========
+@@ -204,7 +227,10 @@
+ with both simulators, the slice rules included, and judges each run.
+ Registers start with random values in one simulator and unknown in the
+ other (``-z`` starts them at zero), so no output is judged before a reset
+-has acted. The runs take about 15 s together in each simulator.
++has acted. The runs take about 30 s together in each simulator. The
++bench of the present release is the build's patched copy
++(``make eco-src`` writes it to ``build/eco/src``): copy the script into
++its ``tools`` folder and run it there.
+ 
+ 5 Mutants
+ =========
