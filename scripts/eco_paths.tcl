@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco_paths.tcl : slack of the paths that ECO 1 touches
+# eco_paths.tcl : slack of the paths that the ECOs touch
 # ------------------------------------------------------------------
 
 # One level at one corner, on a routed netlist and its parasitics (the
@@ -37,7 +37,8 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 
 # slice: every bit of the demapper's output register, and bit 0 of each
-# lane apart; top: bits 0 and 1 of PRDATA
+# lane apart; top: bits 0 and 1 of PRDATA (ECO 1), and the clk side of
+# the two transfers (ECO 2)
 if {$level eq "idm_slice"} {
   set groups [dict create lane_bit0 {} register {}]
   for {set bit 0} {$bit < 160} {incr bit} {
@@ -58,6 +59,18 @@ if {$level eq "idm_slice"} {
       error "no register pin for PRDATA bit $bit"
     }
     dict lappend groups prdata $pin
+  }
+  dict set groups transfers {}
+  set names {cfg_ack sts_req}
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend names "sts_data\\\[$bit\\\]" "sts_collect\\\[$bit\\\]"
+  }
+  foreach name $names {
+    set pin [get_pins -quiet "u_apb_regs.$name\$_*/D"]
+    if {[llength $pin] != 1} {
+      error "no register pin for $name"
+    }
+    dict lappend groups transfers $pin
   }
 }
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# idm_top_eco.toml : sign-off of the block top after ECO 1
+# idm_top_eco.toml : sign-off of the block top after ECOs 1 and 2
 # ------------------------------------------------------------------
 # The bump feed points are generated from the routed top (make
 # bump-sources) and checked against it by make check-bump-sources.
@@ -135,7 +135,7 @@ scheme = "reset"
 from   = ["presetn"]
 to     = ["u_reset_ctrl.u_apb_active_sync.stage1", "u_reset_ctrl.u_apb_sync.stage1"]
 modes  = ["func"]
-reason = "APB reset, synchronized into pclk, and into clk where it gates the core's take of a configuration transfer"
+reason = "APB reset, synchronized into pclk, and into clk, where it clears the clk side of both transfers and gates the core's take of a configuration transfer"
 
 [[crossing]]
 scheme = "qualified"
@@ -150,10 +150,12 @@ to     = ["u_apb_regs.status"]
 reason = "status word held stable until pclk has synchronized the status request and taken it"
 
 # ------------------------------------------------------------------
-# ECO 1 against the frozen layout
+# ECOs 1 and 2 against the frozen layout
 # ------------------------------------------------------------------
 # Ports, pins, outline, clock tree and every placed cell stay as release
-# 1.2 left them. The ECO's wires stay below M6, and the straps above.
+# 1.2 left them. The ECOs' wires stay below M6, and the straps above.
+# ECO 1 adds 7 cells (the ID read) and ECO 2 adds 8 (the transfers
+# across a core reset).
 [frozen]
 start  = "build/idm_top/final.def"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
@@ -161,7 +163,7 @@ layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"
-max    = 7
+max    = 15
 
 [[goal]]
 figure = "cells_moved"
