@@ -40,6 +40,17 @@ move little. The block's arcs from apb_paddr[5] to [11] grow by about
 43 to 57 ps at SS, since the address now also feeds the ID decode, so
 the chip must time the APB address hold again with the new models.
 
+Release 1.4 is ECO 2 on top of ECO 1 (specification, section 15). It
+changes the top alone. Both transfers between clk and pclk now keep
+their state through a core reset (section 3.3), so XFER[0] reads 1
+until the core has taken a configuration written just after or during a
+core reset, and status events raised shortly before a core reset reach
+STATUS. The ID register still reads 0x4944_4D02, so software cannot
+tell release 1.4 from 1.3 by it. The slice of release 1.4 is that of
+1.3, byte for byte. ECO 2 adds 8 cells to the top in place of fill and
+moves no cell. The block's abstract keeps size, pins and routing
+obstructions, and its timing models are written again.
+
 The abstract of release 1.2 (``idm_top.lef`` of release run REL14) is a
 CLASS BLOCK macro of SIZE 456.712 BY 391.712 with 1,717 signal pins:
 259 on the west edge and 1,164 on the east edge, on M6, and 294 on the
@@ -291,7 +302,8 @@ rst_n      8 clk cycles    clears every frame, tag, slot, stream, pass and stall
                            and the core's copy of the configuration, but not the
                            memory contents
 presetn    4 pclk cycles   returns the APB registers to their defaults, which are then
-                           sent to the core
+                           sent to the core, clears STATUS and resets the clk side of
+                           the clk-pclk transfers
 =========  ==============  ==============================================================
 
 sym_ready, pri_ready and llr_valid are low from the fourth clk edge
@@ -300,12 +312,13 @@ presetn falls. A transfer or access completed at an earlier edge is
 served as before the reset, which then clears it. After the
 core reset is released, the core requests the configuration, and
 sym_ready and pri_ready stay low until it has arrived, at most 42
-cycles. The two transfers between clk and pclk keep their state through
-a core reset, since the APB reset alone clears either side of them. A
-transfer that waits when the core reset begins, or that a CFG write or
-FLUSH starts during it, reaches the core after the release, and XFER[0]
-reads 1 until then. Status events raised before a core reset reach
-STATUS. The core takes a
+cycles. The transfers between clk and pclk keep their state through a
+core reset, so a configuration written during or just before it reaches
+the core after the release, and status events raised before it reach
+STATUS (specification, section 10). Both clocks must run while either
+reset is low, since the APB reset resets the clk side of the transfers
+through presetn synchronized into clk, and at power-up both resets must
+be asserted together. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of

@@ -67,7 +67,9 @@ is checked at SS and at FF. On-chip variation is 5% on cells and nets and
 
 Configuration crosses from pclk to clk by a two-phase request and
 acknowledge handshake with the data held stable, and status crosses back
-the same way (section 9.3). No other signal crosses between the clocks.
+the same way (section 9.3). The core's configuration request, a level,
+and presetn are synchronized by two flops into the other clock's domain.
+No other signal crosses between the clocks.
 
 3 Data formats
 ==============
@@ -549,7 +551,7 @@ synchronized into pclk.
 Status flows the other way on the same scheme. The clk side collects
 error events, moves them into a transfer register when no transfer is in
 flight, and toggles a request. The pclk side adds them to STATUS. Both
-sides of each transfer are cleared by the APB reset alone (section 10).
+sides of each transfer are reset by the APB reset alone (section 10).
 
 A CFG write is taken by the core within 40 clk cycles after the APB
 access ends, with pclk at 10 ns. A group whose pass 1 is commanded later
@@ -579,8 +581,7 @@ presetn    returns the APB registers to their defaults and      4 pclk cycles
            clears STATUS; the defaults reach the core within
            60 clk cycles after presetn rises, with pclk at
            10 ns, and apply to groups whose pass 1 is
-           commanded later; events raised before presetn
-           rises may be lost (see below)
+           commanded later
 =========  ==================================================  ==============
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -603,24 +604,34 @@ second cycle of the reset to its release no prior beat, block correlation,
 branch metric, trellis-store read or phase decision moves on.
 
 The two transfers between clk and pclk keep their state through a core
-reset. Each side of a handshake is cleared by the APB reset alone: the
-pclk side by presetn synchronized into pclk, the clk side (the
-configuration acknowledge, and the status events collected, transfer
-register and request) while presetn synchronized into clk is low. The
-core takes a configuration transfer only while neither reset is active.
-The core reset clears the core's copy of the configuration, the core
-then requests it, and the pclk side starts a transfer once none is in
-flight. A transfer that waits when the core reset begins, or that a CFG
-write or FLUSH starts during it, is taken after the release, and XFER[0]
-reads 1 until then. sym_ready and pri_ready rise within 42 cycles of the
-release, and a CFG write made during the core reset reaches the core
+reset, and the APB reset alone resets them. Their pclk side (request,
+status acknowledge and STATUS) is cleared by presetn synchronized into
+pclk. Their clk side is reset while presetn synchronized into clk is
+low: the configuration acknowledge, the collected status events and the
+status request are cleared, and the status transfer register holds its
+value, because pclk may still take it until its own side is cleared.
+The core takes a configuration transfer only while neither reset is
+active. The core reset clears the core's copy of the configuration, the
+core then requests it, and the pclk side starts a transfer once none is
+in flight. A transfer that the core has not taken when its reset acts,
+3 clk edges after rst_n falls, is taken after the release, and so is
+one that a CFG write or FLUSH starts during the reset. XFER[0] reads 1
+until then. A transfer that the core takes in the last cycles before
+its reset acts can leave XFER reading 0x2 for one access, before the
+core's request starts the next transfer. With pclk at 10 ns, sym_ready
+and pri_ready rise within 42 cycles of the release of a core reset
+alone, and a CFG write made during the core reset reaches the core
 before any group that arrives after the reset can be loaded. Status
-events raised before a core reset reach STATUS.
+events raised before a core reset reach STATUS. Events raised before
+presetn rises, or in the 3 clk cycles after, may be lost.
 
-While presetn synchronized into clk is low, the status transfer register
-holds its value, because pclk may still take it until its own side is
-cleared. Events raised before presetn rises, or in the 3 clk cycles
-after, may be lost.
+Both resets act synchronously, so both clocks must run while either
+reset is low. In particular the APB reset resets the clk side of the
+transfers only if clk runs while presetn is low, and it does so before
+the pclk side is cleared only because 3 clk periods are shorter than 2
+pclk periods, which holds with clk at 714 ps and pclk at 10 ns. At
+power-up both resets must be asserted together with both clocks
+running.
 
 The core takes a configuration transfer only while presetn, synchronized
 into clk by two flops, is high. Until presetn has been low for its minimum
@@ -1017,12 +1028,12 @@ the synchronized cfg_req, the acknowledge's next value is
     cfg_ack' = apb_active & (core_rst_n ? request : cfg_ack)
 
 which the AO32 that drove it still builds (A1 A2 A3 + B1 B2). Its A1
-input is the inverted enable core_rst_n & ~take of the core's
-configuration registers. That net has wires on M6 and M7, which the
-ECO must leave as they are, so it keeps its pins. With the core reset released that input is the take itself,
-apb_active & (request != cfg_ack), and with it active it is 1, so A2
-(core_rst_n), A3 (request) and B1 (cfg_ack) keep their nets, and B2
-takes apb_active & ~(core_rst_n & ~request) from a new AND2 and NOR2.
+input is the take enable of the core's configuration registers,
+~core_rst_n | take, where take is apb_active & (request != cfg_ack).
+That net has wires on M6 and M7, which the ECO must leave as they are,
+so it keeps its pins. A2 (core_rst_n), A3 (request) and B1 (cfg_ack)
+keep their nets too. B2, which carried the inverse of the enable, takes
+apb_active & ~(core_rst_n & ~request) from a new AND2 and NOR2.
 In the status sender's own logic, the 8 inputs that took the core reset
 take apb_active in the same polarity, 5 true and 3 inverted. No gate of
 that logic drives anything but the sender's 11 registers, which the

@@ -15,7 +15,7 @@
    assign cfg_start = cfg_idle & (cfg_pending | flush_pending | write_cfg | write_flush | core_request);
  
    always_ff @(posedge pclk) begin
-@@ -216,13 +216,25 @@
+@@ -216,13 +216,26 @@
    );
  
    // configuration transfer, receiving side
@@ -27,8 +27,9 @@
 +  // is low. A request is taken only once the APB reset has been seen
 +  // released, since before the pclk side is cleared its request is
 +  // arbitrary, and only outside the core reset, which leaves the
-+  // acknowledge as it stands, so that a request made before or during a
-+  // core reset is taken once it ends.
++  // acknowledge as it stands, so that a request not yet taken when the
++  // core reset acts is taken once it ends. The APB reset clears this side
++  // only if clk runs while presetn is low.
 +  assign cfg_take = apb_active & core_rst_n & (cfg_req_sync != cfg_ack);
  
    always_ff @(posedge clk) begin
@@ -45,7 +46,7 @@
        cfg_valid <= 1'b0;
        cfg_bm_shift <= BM_SHIFT_DEFAULT;
        cfg_llr_shift <= LLR_SHIFT_DEFAULT;
-@@ -231,7 +243,6 @@
+@@ -231,7 +244,6 @@
      end else begin
        flush <= 1'b0;
        if (cfg_take) begin
@@ -53,7 +54,7 @@
          cfg_valid <= 1'b1;
          cfg_bm_shift <= xfer_cfg[3:0];
          cfg_llr_shift <= xfer_cfg[6:4];
-@@ -242,15 +253,19 @@
+@@ -242,15 +254,19 @@
    end
  
    // status transfer, sending side

@@ -4,6 +4,15 @@
 
 --- a/tb/idm_tb.sv
 +++ b/tb/idm_tb.sv
+@@ -7,7 +7,7 @@
+   import idm_ref_pkg::*;
+   import idm_tb_pkg::*;
+ 
+-  localparam int  GMAX        = 72;
++  localparam int  GMAX        = 128;
+   localparam int  NCAND       = 3;
+   localparam int  HMAX        = 64;
+   localparam int  QMAX        = 16;
 @@ -1293,8 +1293,8 @@
      if (v !== exp) fail($sformatf("read 0x%08h from 0x%03h, expected 0x%08h", v, addr, exp));
    endtask
@@ -15,7 +24,7 @@
      apb_cfg = v & CFG_FIELDS;
      hist_add(apb_cfg, apb_end);
    endtask
-@@ -1980,6 +1980,289 @@
+@@ -1980,6 +1980,308 @@
    endtask
  
    // ==================================================================
@@ -25,7 +34,8 @@
 +  localparam int XFER_SETTLED   = 3;
 +  localparam int AFTER_FIRST    = 0;
 +  localparam int AFTER_LAST     = 24;
-+  localparam int INSIDE_FIRST   = 10;
++  localparam int INSIDE_FIRST   = -6;
++  localparam int INSIDE_TAKEN   = 3;
 +  localparam int INSIDE_LAST    = 40;
 +  localparam int INSIDE_LENGTH  = 600;
 +  localparam int INSIDE_READS   = 8;
@@ -33,6 +43,7 @@
 +  localparam int LEAD_LAST      = 65;
 +  localparam int STATUS_WAIT    = 20;
 +  localparam int PASS1_BEATS    = 32;
++  localparam int READY_LIMIT    = 42;
 +
 +  int          xfer_case = 0;
 +  int          xfer_trials [1:3] = '{0, 0, 0};
@@ -159,9 +170,10 @@
 +  task automatic xfer_inside_reset(input bit flush, input int offset, input logic [31:0] v);
 +    realtime     write_end, lower, fall;
 +    longint      fell;
-+    logic [31:0] x;
++    logic [31:0] x, last_read;
++    int          taken_reads;
 +    string       what, reads;
-+    what = $sformatf("case 2, %s write %0d clk cycles after the core reset started", write_text(flush), offset);
++    what = $sformatf("case 2, %s write ending %0d clk cycles from the core reset's start", write_text(flush), offset);
 +    @(posedge pclk);
 +    write_end = $realtime + 40.0;
 +    lower = write_end - (offset + 1) * period_ns;
@@ -186,23 +198,35 @@
 +    // The write waits for the release, so bit 0 stays set. Bit 1 may lag
 +    // the fall by the reset synchronizer, the core's request register and
 +    // the request's two flops into pclk, 3 clk and 3 pclk periods in all.
++    // A transfer that the core takes before its synchronized reset acts
++    // may leave one read of 0x2 before the core's request starts the next.
 +    reads = "";
++    taken_reads = 0;
 +    for (int i = 1; i <= INSIDE_READS; i++) begin
 +      bit requested;
 +      xfer_read_next(x);
 +      reads = {reads, $sformatf(" 0x%0h", x)};
 +      requested = $realtime - fall >= 3.0 * period_ns + 30.0;
-+      if (x !== 32'h3 && (requested || x !== 32'h1))
++      if (x === 32'h2 && offset < INSIDE_TAKEN && taken_reads == 0 && last_read !== 32'h3) begin
++        taken_reads++;
++      end else if (x !== 32'h3 && (requested || x !== 32'h1)) begin
 +        fail({$sformatf("%s: XFER read %0d gives 0x%08h, expected 0x00000003", what, i, x),
 +              requested ? "" : " or 0x00000001"});
++      end
++      last_read = x;
 +    end
 +    if (verbose) $display("cycle %0d: %s: XFER reads%0s", cycle, what, reads);
 +    if (rst_n !== 1'b0 || $realtime - fall > (INSIDE_LENGTH - 8) * period_ns)
 +      fail($sformatf("bench: %s: XFER reads not inside the reset", what));
 +    #(INSIDE_LENGTH * period_ns - ($realtime - fall));
 +    core_reset_end();
++    if (!flush) begin
++      src_limit = src_group + 1;
++      src_kick();
++    end
 +    core_configured();
 +    xfer_idle();
++    if (!flush) xfer_group_uses(v, what);
 +    xfer_trials[2]++;
 +  endtask
 +
@@ -299,21 +323,25 @@
 +    for (int c = 1; c <= 3; c++)
 +      $display("FIGURE xferrst_case%0d_trials %0d", c, xfer_trials[c]);
 +    $display("FIGURE xferrst_ready_after_release_max %0d", ready_after_max);
++    $display("FIGURE xferrst_ready_after_core_reset_max %0d", ready_later_max);
++    if (ready_later_max > READY_LIMIT)
++      fail($sformatf("sym_ready and pri_ready high %0d clk edges after a core reset alone, more than %0d",
++                     ready_later_max, READY_LIMIT));
 +  endtask
 +
 +  // ==================================================================
    // LLR range and ID checks, at the ports
    // ==================================================================
    // Both report with $error and let the run go on, so that a design that
-@@ -2093,6 +2376,7 @@
+@@ -2093,6 +2395,7 @@
        "stall":     max_cycles = 20000;
        "cfgchange": max_cycles = 18000;
        "flush":     max_cycles = 18000;
-+      "xferrst":   max_cycles = 150000;
++      "xferrst":   max_cycles = 250000;
        default:     max_cycles = 10000;
      endcase
      $display("run %s seed %0d clk period %.3f ns", test, seed, p);
-@@ -2126,6 +2410,7 @@
+@@ -2126,6 +2429,7 @@
        "cfgchange":  run_cfgchange();
        "flush":      run_flush();
        "prisof":     run_prisof();
@@ -323,7 +351,7 @@
      finish_run();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -85,6 +85,16 @@
+@@ -85,6 +85,21 @@
  STATUS                         read at the end of the run, equal to the events the bench
                                 caused (mirrored from the frame and stream rules), then
                                 cleared and read back as zero
@@ -333,28 +361,37 @@
 +                               until the next write
 +XFER inside a core reset       in run xferrst, XFER reads 0x3 in each access after a
 +                               write made during a core reset, up to the release; XFER[1]
-+                               may lag the reset's start by 3 clk and 3 pclk periods
++                               may lag the reset's start by 3 clk and 3 pclk periods, and
++                               one read may give 0x2 where the write ended before rst_n
++                               fell or less than 3 clk cycles after; a group loaded
++                               after the release uses the value written
++readies after a core reset     in run xferrst, sym_ready and pri_ready high within 42 clk
++                               edges of each release of a core reset alone
 +STATUS across a core reset     in run xferrst, an error event taken 3 or more clk cycles
 +                               before a core reset is set in STATUS 20 pclk cycles after
 +                               the release
  ID                             ID reads 0x4944_4D02 at start (section 6)
  APB                            CFG, CMD and unmapped addresses at start; no wait state
                                 outside an APB reset
-@@ -191,11 +201,24 @@
+@@ -191,11 +206,28 @@
               discarded stream would have come
  prisof       a stream cut after 100 beats by another stream's pri_sof, then a stray prior
               beat; PRI_SOF_ERR checked after each, and the later full stream used
 +xferrst      transfers across a core reset, each trial with a reset of its own. Case 1: a CFG
 +             and a FLUSH write ending 0 to 24 clk cycles after a reset of 8 cycles, XFER read
 +             from the next access until idle, and pass 1 of a group loaded from the release
-+             checked against each CFG value. Case 2: a CFG and a FLUSH write ending 10 to 40
-+             clk cycles into a reset of 600 cycles, then 8 XFER reads inside it. Case 3: a
++             checked against each CFG value. Case 2: a CFG and a FLUSH write ending from 6 clk
++             cycles before to 40 after the start of a reset of 600 cycles, then 8 XFER reads
++             inside it, and after each CFG trial pass 1 of a group loaded from the release
++             checked against the value written. Case 3: a
 +             stray symbol beat and a stray prior beat 3 to 65 clk cycles before a reset of 8
 +             cycles, STATUS read 20 pclk cycles after the release and cleared. One write
 +             before case 1 sets the request toggle to one, and no other write comes
 +             between trials, each of which adds two transfers (the core's request and its
-+             write). Prints the trials of each case and ``xferrst_ready_after_release_max``
-+             (clk edges from a release to both readies high); last, one whole group
++             write). Prints the trials of each case, ``xferrst_ready_after_release_max``
++             (clk edges from a release to both readies high) and
++             ``xferrst_ready_after_core_reset_max`` (the same over the releases of a core
++             reset alone); last, one whole group
  ===========  ================================================================================
  
  ``+verbose`` prints the start and end of every pass, the resets and the
@@ -366,7 +403,7 @@
  
  4 Running
  =========
-@@ -204,7 +227,10 @@
+@@ -204,7 +236,10 @@
  with both simulators, the slice rules included, and judges each run.
  Registers start with random values in one simulator and unknown in the
  other (``-z`` starts them at zero), so no output is judged before a reset

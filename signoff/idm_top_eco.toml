@@ -135,7 +135,7 @@ scheme = "reset"
 from   = ["presetn"]
 to     = ["u_reset_ctrl.u_apb_active_sync.stage1", "u_reset_ctrl.u_apb_sync.stage1"]
 modes  = ["func"]
-reason = "APB reset, synchronized into pclk, and into clk, where it clears the clk side of both transfers and gates the core's take of a configuration transfer"
+reason = "APB reset, synchronized into pclk, and into clk, where it resets the clk side of both transfers and gates the core's take of a configuration transfer"
 
 [[crossing]]
 scheme = "qualified"
