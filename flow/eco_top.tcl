@@ -302,8 +302,8 @@ foreach gate $cone {
     incr swapped
   }
 }
-if {$swapped == 0} {
-  error "no core reset input found in the status sender's logic"
+if {$swapped != 8} {
+  error "expected 8 core reset inputs in the status sender's logic, found $swapped"
 }
 puts "ECO 2: status sender inputs moved from the core reset to apb_active: $swapped"
 
