@@ -75,8 +75,7 @@
       "+test=rstsweep",
       "+test=cfgchange",
       "+test=flush",
-      "+test=prisof",
-      "+test=xferrst"
+      "+test=prisof"
     ]
   },
   "macros": [

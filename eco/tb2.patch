@@ -24,7 +24,7 @@
      apb_cfg = v & CFG_FIELDS;
      hist_add(apb_cfg, apb_end);
    endtask
-@@ -1980,6 +1980,308 @@
+@@ -1980,6 +1980,319 @@
    endtask
  
    // ==================================================================
@@ -48,8 +48,10 @@
 +  int          xfer_case = 0;
 +  int          xfer_trials [1:3] = '{0, 0, 0};
 +
-+  // clk edges from each core release to sym_ready and pri_ready both high
++  // clk edges from each core release to sym_ready and pri_ready both high,
++  // and apart for a core reset alone, with presetn high for 200 ns before
 +  bit          ready_wait = 1'b0;
++  bit          ready_alone = 1'b0;
 +  longint      ready_release = 0;
 +  int          ready_count = 0;
 +  int          ready_after_min = 0;
@@ -59,6 +61,7 @@
 +  always @(posedge rst_n) begin
 +    ready_wait = 1'b1;
 +    ready_release = cycle;
++    ready_alone = presetn === 1'b1 && $realtime >= prst_rise_t + 200.0;
 +  end
 +
 +  always @(negedge clk) begin
@@ -69,7 +72,7 @@
 +      after = int'(cycle - ready_release);
 +      if (ready_count == 0 || after < ready_after_min) ready_after_min = after;
 +      if (after > ready_after_max) ready_after_max = after;
-+      if (ready_count > 0 && after > ready_later_max) ready_later_max = after;
++      if (ready_alone && after > ready_later_max) ready_later_max = after;
 +      ready_count++;
 +      if (verbose) $display("cycle %0d: sym_ready and pri_ready high %0d clk edges after the core reset ended",
 +                            cycle, after);
@@ -278,6 +281,14 @@
 +    xfer_trials[3]++;
 +  endtask
 +
++  // Both resets, as at the start of a run, so that the sweeps start from
++  // two transfers since the APB reset
++  task automatic xfer_restart();
++    both_resets(1'b1);
++    after_reset(CFG_DEFAULT);
++    apb_expect(ADDR_STATUS, 32'h0);
++  endtask
++
 +  task automatic run_xferrst();
 +    logic [31:0] v;
 +    void'($value$plusargs("xfercase=%d", xfer_case));
@@ -318,7 +329,7 @@
 +    wait_done(groups_done + 1);
 +    if (g_ncand[src_group - 1] != 1 || g_cand[src_group - 1][0] !== v)
 +      fail("bench: last group not judged against the last value written");
-+    $display("core releases: %0d, sym_ready and pri_ready high %0d to %0d clk edges after each, %0d at most after the first",
++    $display("core releases: %0d, sym_ready and pri_ready high %0d to %0d clk edges after each, %0d at most after a core reset alone",
 +             ready_count, ready_after_min, ready_after_max, ready_later_max);
 +    for (int c = 1; c <= 3; c++)
 +      $display("FIGURE xferrst_case%0d_trials %0d", c, xfer_trials[c]);
@@ -333,77 +344,94 @@
    // LLR range and ID checks, at the ports
    // ==================================================================
    // Both report with $error and let the run go on, so that a design that
-@@ -2093,6 +2395,7 @@
+@@ -2088,7 +2401,7 @@
+     case (test)
+       "workload":  max_cycles = 22000;
+       "rstsweep":  max_cycles = 90000;
+-      "corerst":   max_cycles = 45000;
++      "corerst":   max_cycles = 300000;
+       "apbrst":    max_cycles = 14000;
        "stall":     max_cycles = 20000;
        "cfgchange": max_cycles = 18000;
-       "flush":     max_cycles = 18000;
-+      "xferrst":   max_cycles = 250000;
-       default:     max_cycles = 10000;
-     endcase
-     $display("run %s seed %0d clk period %.3f ns", test, seed, p);
-@@ -2126,6 +2429,7 @@
-       "cfgchange":  run_cfgchange();
-       "flush":      run_flush();
-       "prisof":     run_prisof();
-+      "xferrst":    run_xferrst();
-       default:      fail({"unknown run ", test});
-     endcase
-     finish_run();
+@@ -2119,7 +2432,11 @@
+       "stall":      run_stall();
+       "mislabel":   run_mislabel();
+       "symsof":     run_symsof();
+-      "corerst":    run_corerst();
++      "corerst":    begin
++                      run_corerst();
++                      xfer_restart();
++                      run_xferrst();
++                    end
+       "apbrst":     run_apbrst();
+       "rstrand":    run_rstrand();
+       "rstsweep":   run_rstsweep();
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -85,6 +85,21 @@
  STATUS                         read at the end of the run, equal to the events the bench
                                 caused (mirrored from the frame and stream rules), then
                                 cleared and read back as zero
-+XFER after a core reset        in run xferrst, the access that follows a CFG or FLUSH
++XFER after a core reset        in run corerst, the access that follows a CFG or FLUSH
 +                               write ending 0 to 24 clk cycles after a core reset reads
 +                               XFER[0] as 1, and XFER[0] stays 0 once it has read 0
 +                               until the next write
-+XFER inside a core reset       in run xferrst, XFER reads 0x3 in each access after a
++XFER inside a core reset       in run corerst, XFER reads 0x3 in each access after a
 +                               write made during a core reset, up to the release; XFER[1]
 +                               may lag the reset's start by 3 clk and 3 pclk periods, and
 +                               one read may give 0x2 where the write ended before rst_n
 +                               fell or less than 3 clk cycles after; a group loaded
 +                               after the release uses the value written
-+readies after a core reset     in run xferrst, sym_ready and pri_ready high within 42 clk
++readies after a core reset     in run corerst, sym_ready and pri_ready high within 42 clk
 +                               edges of each release of a core reset alone
-+STATUS across a core reset     in run xferrst, an error event taken 3 or more clk cycles
++STATUS across a core reset     in run corerst, an error event taken 3 or more clk cycles
 +                               before a core reset is set in STATUS 20 pclk cycles after
 +                               the release
  ID                             ID reads 0x4944_4D02 at start (section 6)
  APB                            CFG, CMD and unmapped addresses at start; no wait state
                                 outside an APB reset
-@@ -191,11 +206,28 @@
-              discarded stream would have come
- prisof       a stream cut after 100 beats by another stream's pri_sof, then a stray prior
-              beat; PRI_SOF_ERR checked after each, and the later full stream used
-+xferrst      transfers across a core reset, each trial with a reset of its own. Case 1: a CFG
-+             and a FLUSH write ending 0 to 24 clk cycles after a reset of 8 cycles, XFER read
-+             from the next access until idle, and pass 1 of a group loaded from the release
-+             checked against each CFG value. Case 2: a CFG and a FLUSH write ending from 6 clk
-+             cycles before to 40 after the start of a reset of 600 cycles, then 8 XFER reads
-+             inside it, and after each CFG trial pass 1 of a group loaded from the release
-+             checked against the value written. Case 3: a
-+             stray symbol beat and a stray prior beat 3 to 65 clk cycles before a reset of 8
-+             cycles, STATUS read 20 pclk cycles after the release and cleared. One write
-+             before case 1 sets the request toggle to one, and no other write comes
-+             between trials, each of which adds two transfers (the core's request and its
-+             write). Prints the trials of each case, ``xferrst_ready_after_release_max``
-+             (clk edges from a release to both readies high) and
-+             ``xferrst_ready_after_core_reset_max`` (the same over the releases of a core
-+             reset alone); last, one whole group
- ===========  ================================================================================
+@@ -164,10 +179,25 @@
+              symbol beat and a CFG read in the first cycle after it; the second follows the
+              first with no write between and the third follows one more write, so the resets
+              meet both phases of the transfer handshake; later groups must use the CFG held
+-             before, without a new write; then 16 core resets during pass 1 of a group on
+-             tag 1, 65 to 80 clk cycles after its first beat and one cycle later each time,
+-             with the decoder at minimum latency and llr_ready high, so that lane 1 meets
+-             every beat number modulo 16 as a reset arrives; last, one whole group
++             before, without a new write; then 16 core resets during pass 1 of a group on tag
++             1, 65 to 80 clk cycles after its first beat and one cycle later each time, with
++             the decoder at minimum latency and llr_ready high, so that lane 1 meets every
++             beat number modulo 16 as a reset arrives; then one whole group, and after both
++             resets, as at a run's start, the sweeps of transfers across a core reset, each
++             trial with a reset of its own. Case 1: a CFG and a FLUSH write ending 0 to 24
++             clk cycles after a reset of 8 cycles, XFER read from the next access until idle,
++             and pass 1 of a group loaded from the release checked against each CFG value.
++             Case 2: a CFG and a FLUSH write ending from 6 clk cycles before to 40 after the
++             start of a reset of 600 cycles, then 8 XFER reads inside it, and after each CFG
++             trial pass 1 of a group loaded from the release checked against the value
++             written. Case 3: a stray symbol beat and a stray prior beat 3 to 65 clk cycles
++             before a reset of 8 cycles, STATUS read 20 pclk cycles after the release and
++             cleared. One write before case 1 sets the request toggle to one, and no other
++             write comes between trials, each of which adds two transfers (the core's request
++             and its write). Prints the trials of each case,
++             ``xferrst_ready_after_release_max`` (clk edges from a release to both readies
++             high) and ``xferrst_ready_after_core_reset_max`` (the same over the releases of
++             a core reset alone); last, one whole group
+ apbrst       two APB resets of 4 pclk cycles during traffic, one with an access waiting
+              through it, one with an access in the first cycle after it; groups then use
+              the defaults; last, a short APB reset and two CFG writes, so that the core
+@@ -195,7 +225,9 @@
  
  ``+verbose`` prints the start and end of every pass, the resets and the
  ready outputs after a core reset. In the ``rstsweep`` run, ``+points=N``
 -limits the sweep to its first N offsets.
-+limits the sweep to its first N offsets. In the ``xferrst`` run,
-+``+xfercase=N`` runs case N (1 to 3) alone before the last group, and
-+``+verbose`` also prints the XFER reads of cases 1 and 2.
++limits the sweep to its first N offsets. In the ``corerst`` run,
++``+xfercase=N`` runs case N (1 to 3) of the sweeps alone before the last
++group, and ``+verbose`` also prints the XFER reads of cases 1 and 2.
  
  4 Running
  =========
-@@ -204,7 +236,10 @@
+@@ -204,24 +236,31 @@
  with both simulators, the slice rules included, and judges each run.
  Registers start with random values in one simulator and unknown in the
  other (``-z`` starts them at zero), so no output is judged before a reset
@@ -415,3 +443,41 @@
  
  5 Mutants
  =========
+ 
+ The sign-off command's mutant check draws 30 mutants over all modules and
+-20 more in control logic. On the present RTL they are numbered 0 to 30 and
+-90 to 109, where a mutant set aside by rule is replaced by the next number.
+-The numbers move when the RTL changes: the forward-write mutant was 105 on
+-the RTL of commit ea58ab0 and is 106 since. Number 105 is now the backward
+-recursion's read stuck at 1 toward its first pipeline flag (valid0), which
+-the bench catches.
++20 more in control logic, numbered 0 to 30 and 90 to 109, where a mutant
++set aside by rule is replaced by the next number. The numbers move when
++the RTL changes. The names of this section keep the numbers of release
++1.3's RTL: the backward burst-read mutant ``top103`` and the
++forward-write mutant ``top106`` (105 on the RTL of commit ea58ab0) are
++drawn as 102 and 105 on the RTL of release 1.4, where ECO 2 changed the
++APB registers.
+ 
+ Run MUT2 (runs/signoff_mutants_mut2.txt), the sign-off command's bench,
+ coverage and mutant checks at commit 57a360d, gave the scores below, the
+ same as release run REL14 (runs/signoff_top.txt, runs/signoff_slice.txt).
+-The slice rules of section 2.1 catch all four survivors, but the sign-off
+-command does not run them, so its figures are unchanged.
++Release run REL16 on the RTL of release 1.4, with the sweeps of the run
++``corerst``,
++gave the same scores with the same survivors (14, 102 and 105 at the
++top). The slice rules of section 2.1 catch all four survivors, but the
++sign-off command does not run them, so its figures are unchanged.
+ 
+ =========  =======================  ===============  ==================
+ Level      All modules              Control logic    Survivors
+@@ -527,7 +566,7 @@
+ stall        265             1305             5376          60130
+ mislabel     265             1335             1536          17998
+ symsof       265             1318             4608          51784
+-corerst      265             1431             9774          191234
++corerst      265             1431             15946         318693
+ apbrst       265             2467             3840          123361
+ rstrand      251             1291             768           9171
+ rstsweep     265             1448             15360         170408
