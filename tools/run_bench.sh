@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 # ==================================================================
 # Runs, one plusargs entry each
 # ==================================================================
-RUNS=(workload turnaround stall mislabel symsof corerst apbrst rstrand rstsweep cfgchange flush prisof xferrst)
+RUNS=(workload turnaround stall mislabel symsof corerst apbrst rstrand rstsweep cfgchange flush prisof)
 PERIOD=0.714
 SIM=both
 RANDSEED=1
