@@ -34,7 +34,13 @@ runs. None broke the outline. Each was answered in the specification or
 the flow before run N1. Findings 37 to 44 come from a reading of ECO 1
 (specification, section 14) against the requirements, made after the
 trial run E1 and before release run REL15. Both patches were found exact;
-the findings concern the [frozen] targets, the figures and the notes.
+the findings concern the [frozen] targets, the figures and the notes. Findings
+45 to 54 come from a reading of ECO 2 (specification, sections 10 and
+15), its RTL patch, the top's ECO script and the bench's sweeps of
+transfers across a core reset,
+made after the trial run E2 and before release run REL16. The patch and
+the netlist edit were found exact at the specified clocks; the findings
+concern a condition the patch adds, the documents and the bench.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +481,79 @@ the findings concern the [frozen] targets, the figures and the notes.
      - low
      - The notes say that size, pins and routing obstructions are kept.
      - check-floorplan-eco in run REL15.
+   * - 45
+     - The APB reset resets the clk side of the transfers only at clk
+       edges, and sts_data has no reset. With presetn asserted and
+       released while clk is stopped, a four-state simulation never
+       configures the core, and a random start state showed STATUS bits
+       without events (5 of 10 seeds, 3 of 10 on release 1.3).
+     - high
+     - Section 10 and the integration notes (section 3.3) require both
+       clocks to run while either reset is low, and both resets asserted
+       together at power-up. The RTL was not changed.
+     - no run: the bench always runs both clocks (open item).
+   * - 46
+     - Section 10 listed the status transfer register among what the APB
+       reset clears, and then said that it holds.
+     - medium
+     - Section 10 gives the reset of each register of the clk side;
+       section 9.3 and the presetn crossing reason say "reset".
+     - the corerst and apbrst runs.
+   * - 47
+     - "A transfer that waits when the core reset begins" is read at the
+       pin, but one taken in the 3 clk cycles before the reset acts
+       leaves XFER at 0x2 for one access.
+     - medium
+     - Section 10 names the synchronized reset and the one access, and
+       the RTL comment says "not yet taken when the core reset acts".
+     - case 2 of the sweeps in run corerst, from 6 clk cycles before
+       the reset's start.
+   * - 48
+     - The sweeps wrote no trial with a transfer in flight at a core reset's
+       start, and case 2 did not judge the value written.
+     - medium
+     - Case 2 starts 6 clk cycles before the reset and judges a group on
+       each CFG value written; the FLUSH trials still judge XFER alone.
+     - run corerst in run REL16.
+   * - 49
+     - The 42-cycle bound on the readies was printed and not checked, and
+       the figure printed (43) included the start, where both resets end.
+     - low
+     - The bench fails above 42 cycles after a core reset alone and prints
+       that figure (41) apart.
+     - run corerst in run REL16.
+   * - 50
+     - Section 15.2 called the AO32's A1 net the inverse of the take
+       enable.
+     - low
+     - Section 15.2 names A1 as the enable and B2's old net as its
+       inverse.
+     - equivalence of the ECO'd top (run REL16).
+   * - 51
+     - The script checked the A1 net only to an AND2 with core_rst_n, and
+       the count of moved inputs only against zero.
+     - low
+     - It stops unless exactly 8 inputs move. The AND2's other input is
+       left to the equivalence proof.
+     - the ECO stage and the equivalence step of run REL16.
+   * - 52
+     - Section 2 said that no other signal crosses between the clocks,
+       where the request level and presetn also cross.
+     - low
+     - Section 2 names both.
+     - document only.
+   * - 53
+     - The presetn comment in the clock-domain constraints says that each
+       reset reaches its own domain's synchronizer only; presetn also
+       reaches one in clk.
+     - low
+     - Not changed: the constraint covers both first stages, and the
+       constraints of release 1.2 stay frozen.
+     - crossings item of the top's ECO sign-off (run REL16).
+   * - 54
+     - The ordering of the two sides at the APB reset's start rests on 3
+       clk periods being shorter than 2 pclk periods, which no document
+       said.
+     - low
+     - Section 10 states it for the specified clocks.
+     - document only.
