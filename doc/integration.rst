@@ -322,7 +322,7 @@ be asserted together. The core takes a
 configuration only while the synchronized presetn is high, so a core
 released before the APB reset waits for the APB reset to end and for
 the defaults that follow it. In the four-state reset simulation of
-release run REL14 (runs/make_signoff_summary.txt, step gatesim-reset), with
+release run REL16 (runs/make_signoff_summary.txt, step gatesim-reset), with
 presetn released 38.4 ns after rst_n,
 sym_ready rose 93 clk cycles after the core's release, and no control
 output was unknown after reset. llr_data and scan_out may be unknown
@@ -770,24 +770,29 @@ only, and the boundary clock check also at TT.
 10 Open items
 =============
 
-The items below are open in release 1.3. signoff/pending is empty. The
+The items below are open in release 1.4. signoff/pending is empty. The
 mutant survivors are those of the notes of the idm_top testbench
-(tb/README.rst, section 5). Since release 1.3 the project's bench runs
-catch each of them with a rule of the specification checked inside the
-design, but the sign-off command's bench reads the ports only, so its
-mutant check still counts them.
+(tb/README.rst, section 5), where the top's survivors 103 and 106 of
+release 1.3 are drawn as 102 and 105 on the RTL of release 1.4. The
+project's bench runs catch each of them with a rule of the
+specification checked inside the design, but the sign-off command's
+bench reads the ports only, so its mutant check still counts them.
 
 ==================  ==========================================  ===============  ============================
 Item                Figure                                      Limit            Run
 ==================  ==========================================  ===============  ============================
 mutant survivors    top14 (staging first-beat flag), top103     caught by the    sign-off of both ECO levels
-                    (backward burst read at step 1), top106     sign-off's       in release run REL15; bench
+                    (backward burst read at step 1), top106     sign-off's       in release run REL16; bench
                     (forward write not waiting for the burst),  bench            rules in run MUT2
                     slice6 (correlation block-end flag without
                     its reset)
 held layers of the  none below M7: the router moves 4           the slice's own  ECO sign-off of the slice in
-slice's ECO         neighbouring nets and takes changed nets    layers kept      REL15 (specification,
+slice's ECO         neighbouring nets and takes changed nets    layers kept      REL16 (specification,
                     up to M6                                                     section 14.3)
+clocks during       the APB reset resets the clk side of the    both clocks      none: the bench always runs
+resets              transfers only while clk runs; without      running while    both clocks (review log,
+                    clk a four-state simulation never           either reset is  finding 45)
+                    configures the core                         low
 ==================  ==========================================  ===============  ============================
 
 Survivor top8 (the LLR buffer's entry tag loaded in the first cycles of
@@ -797,7 +802,7 @@ scores 29 of 30 mutants (96.7%).
 
 The setup margins stay small: +4.2 ps on the slice's prior
 start-of-frame input and +4.9 ps on a prior input port of the top, in
-their ECO sign-off runs of REL15 (+4.1 and +4.9 ps in release 1.2). The flat view through the slice pins reads
+their ECO sign-off runs of REL16 (+4.1 and +4.9 ps in release 1.2). The flat view through the slice pins reads
 +24.64 ps (+6.01 ps in release 1.1.1), and the top's output ports
 +77.9 ps (+2.7 ps). The worst hold, +12.4 ps at the top and +12.75 ps
 flat, is a scan hop inside the top's prior input register, repaired to

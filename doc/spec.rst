@@ -1055,3 +1055,75 @@ registers by name, the reset nets by tracing each input back through
 buffers and inverters to the synchronizer's flop, and it stops if the
 logic does not have the structure above. ECO 1's cells are placed
 before ECO 2's and take the places that they have in release 1.3.
+
+The global route of the changed nets is held to M2 to M5, so that they
+stay under the layers that sign-off keeps at the top. A net whose pin
+moves loses its wires and is routed again whole, so the AO32's A1 pin
+stays on the take enable, which has wires on M6 and M7 (section 15.2).
+In run REL16 the script removed 51 fill cells from under the 15 new
+cells of both ECOs and counted 44 nets with changed pins, and the
+router's check and the antenna check found nothing.
+
+15.4 Timing of the touched paths
+--------------------------------
+
+The patch adds a gate to the data input of sts_data, moves the reset
+inputs of the status sender and cfg_ack, and adds a load to the
+synchronizer of apb_active and to the request's synchronizer. ``make
+eco-paths`` times the D pins of the 12 registers on sign-off's
+parasitics, before the ECOs on the frozen layout and after them (SS
+setup, FF hold, in ps, run REL16). ECO 1 did not touch these paths.
+
+=============================  ========  ========
+Ends                           Before    After
+=============================  ========  ========
+clk side of the transfers,     +108.7    +81.6
+setup
+clk side of the transfers,     +42.7     +42.7
+hold
+PRDATA bits 0 and 1, setup     +5,499.9  +5,466.6
+PRDATA bits 0 and 1, hold      +28.9     +24.3
+=============================  ========  ========
+
+The worst setup path after the ECOs runs from u_pri_split.tag_error in
+the east column through six repair buffers, the AOI21 and AO32 of
+sts_data[1] and the new AO21, which takes 27 ps. Before them the worst
+path ended at sts_req. The PRDATA rows are ECO 1's ends: its nets were
+routed again with ECO 2's on M2 to M5, and their hold reads +24.3 ps,
+against +23.7 ps in release 1.3. Neither level's worst path is a
+touched one.
+
+15.5 Equivalence
+----------------
+
+The ECO'd top is proved equal to the RTL with both patches by the
+project's equivalence step (run E2, 3.2 s; run REL16, 2.2 s). The same
+step fails on the ECO'd top against the RTL of release 1.3 (not
+equivalent, exit 1, run E2). Sign-off compares the ECO'd netlist with
+the patched RTL synthesized anew and with the patched RTL itself.
+
+15.6 Sign-off of the ECO
+------------------------
+
+The top's ECO configuration keeps its [frozen] table of section 14.6.
+Its goal on the cells added rises to 15, 7 for ECO 1 and 8 for ECO 2,
+with no cell moved or removed. The slice's configuration is unchanged.
+The table gives sign-off's figures of the top.
+
+==============  ==============  ===========
+Figure          Goal            Top (REL16)
+==============  ==============  ===========
+cells added     15 at most      15
+cells moved     0               0
+cells removed   0               0
+nets rerouted   recorded        46
+==============  ==============  ===========
+
+15.7 Views
+----------
+
+The block's abstract keeps size, pins and routing obstructions, which
+the floorplan check of the ECO compares. ECO 2 changes no path that
+starts or ends at a port, and the block's timing models are written
+again from the ECO'd layout at SS, TT and FF. The slice's views are
+those of ECO 1.

@@ -85,6 +85,9 @@ E1     various  idm_slice  ECO sign-off   +4.2      0         +11.7  n/r       0
 E1     various  idm_top    ECO sign-off   +4.9      0         +12.4  n/r       0    2,754 um2   r21_eco1
 REL15  774001d  idm_slice  ECO sign-off   +4.2      0         +11.7  n/r       0    9,437 um2   r21_eco1
 REL15  774001d  idm_top    ECO sign-off   +4.9      0         +12.4  n/r       0    2,754 um2   r21_eco1
+E2     various  idm_top    ECO checks     +4.9      0         +12.4  n/r       n/m  2,755 um2   r22_eco2
+REL16  f24c32b  idm_slice  ECO sign-off   +4.2      0         +11.7  n/r       0    9,437 um2   r22_eco2
+REL16  f24c32b  idm_top    ECO sign-off   +4.9      0         +12.4  n/r       0    2,755 um2   r22_eco2
 =====  =======  =========  =============  ========  ========  =====  ========  ===  ==========  ======================
 
 The top's overflow of the P runs is the global-route estimate made at
@@ -136,4 +139,11 @@ of REL14's build with the ECO scripts of the commits between 2531395 and
 byte before the ECO. Their rows give the sign-off command's figures on
 the ECO configurations; the ECO runs no global route of the whole level,
 so overflow reads "n/r".
+
+E2 and REL16 are ECO 2 with ECO 1 on REL14's layout (run record R22):
+E2 on a build of the present checkout, whose top was judged by sign-off
+runs of single checks (frozen, slack, bench, gatesim and others), REL16
+from a clean checkout, whose ``make signoff`` ran on c461e0d and whose
+sign-off runs of both ECO configurations ran again on f24c32b after the
+bench fix. The slice of REL16 is REL15's.
 

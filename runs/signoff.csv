@@ -48,7 +48,12 @@ idm_top_eco,bench_line_symbols_per_kcycle,5333
 idm_top_eco,bench_llrs_at_minus15,304964
 idm_top_eco,bench_loaded_turnaround_cycles,295
 idm_top_eco,bench_turnaround_cycles,32
-idm_top_eco,cell_area_um2,2753.93
+idm_top_eco,bench_xferrst_case1_trials,50
+idm_top_eco,bench_xferrst_case2_trials,94
+idm_top_eco,bench_xferrst_case3_trials,126
+idm_top_eco,bench_xferrst_ready_after_core_reset_max,40
+idm_top_eco,bench_xferrst_ready_after_release_max,44
+idm_top_eco,cell_area_um2,2754.58
 idm_top_eco,core_area_um2,176962
 idm_top_eco,die_area_um2,178900
 idm_top_eco,excepted_endpoints,104
@@ -58,6 +63,6 @@ idm_top_eco,max_delays_ns,0.714
 idm_top_eco,period_ns,0.714
 idm_top_eco,power_mw,423.189
 idm_top_eco,setup_slack_ns,0.004903
-idm_top_eco,synth_cells,8049
+idm_top_eco,synth_cells,8017
 idm_top_eco,timed_endpoints,17146
-idm_top_eco,wire_length_um,556039
+idm_top_eco,wire_length_um,556089
