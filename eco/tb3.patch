@@ -38,7 +38,8 @@
 +
 +The fault below is not in the sign-off command's draw. The last phase of
 +``cfgchange`` catches it in both simulators, and every run passes on the
-+design.
++design (run record R23, runs BN1 and BN2). The sign-off command's bench
++check fails on it too (run FN2).
 +
 +====================================  ==================  ===============================================
 +Fault                                 Run, phase          First failure on the fault
@@ -54,17 +55,16 @@
 +written, once the first is acknowledged. With the fault the flag clears
 +in the next cycle: the value never reaches the core, and XFER[0] reads 0
 +while it is unsent. The phase's second write ends two pclk edges after
-+the first, and the first transfer's acknowledge reaches the pclk side at
-+the second of them, so the write always meets a transfer in flight at
++the first, the edge at which the first transfer's acknowledge leaves its
++second synchronizer flop, so the write meets that transfer in flight at
 +clk 0.714 ns and pclk 10 ns. With the XFER read taken out of the bench,
 +in a copy outside it, the same phase still failed in both simulators, at
 +cycle 14811, on the LLR data of the next group's pass 1 (configuration
-+0x46c, the value written). A copy of the RTL that reports every CFG or
-+FLUSH write ending while a transfer is in flight found one such write in
-+the twelve runs (Verilator, seed 1), that of this phase, and no FLUSH
-+write. The same fault on the FLUSH pending flag (``flush_pending``, the
-+line after) is therefore not caught: every run passes on it (Verilator,
-+seed 1), and no run writes FLUSH during a transfer.
++0x46c, the value written; run BN3). A copy of the RTL that reports every
++CFG or FLUSH write ending while a transfer is in flight found one such
++write in the twelve runs, that of this phase, and no FLUSH write (run
++BN4). The same fault on the FLUSH pending flag (``flush_pending``, the
++line after) is not caught: every run passes on it (run BN5).
 +
 +The fault is run on the present release's bench as follows::
 +
