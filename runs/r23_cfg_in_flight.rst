@@ -68,7 +68,10 @@ FN2    the sign-off command with ``--only lock,design,bench`` on    bench FAIL, 
        the fault in rtl/idm_apb_regs.sv                             lock not applicable in the clone
 =====  ===========================================================  ==================================================
 
-Excerpts of FN1 and FN2 are in runs/signoff_function_r23.txt. BN0 to BN6
+CI1 ran ``.ci/run`` from a clean clone of ca9d128 with an empty HOME and
+an empty build folder, beside FN1 and FN2, and passed in 2,243 s; its
+bench, coverage and mutant checks at the top passed (16 of 16, 3 of 3,
+2 of 2 items). Excerpts of FN1 and FN2 are in runs/signoff_function_r23.txt. BN0 to BN6
 print to the terminal only; their figures are those of the table.
 
 2 The new phase
