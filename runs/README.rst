@@ -148,6 +148,6 @@ sign-off runs of both ECO configurations ran again on f24c32b after the
 bench fix. The slice of REL16 is REL15's.
 
 Run record R23 holds bench runs and runs of the sign-off command's
-function checks (BN0 to BN6, FN1, FN2) and a CI run (CI1) for a bench phase added after
+function checks (BN0 to BN6, FN1, FN2) and CI runs (CI1, CI2) for a bench phase added after
 release 1.4. They make no layout and have no row above.
 

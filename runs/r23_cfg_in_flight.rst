@@ -71,7 +71,9 @@ FN2    the sign-off command with ``--only lock,design,bench`` on    bench FAIL, 
 CI1 ran ``.ci/run`` from a clean clone of ca9d128 with an empty HOME and
 an empty build folder, beside FN1 and FN2, and passed in 2,243 s; its
 bench, coverage and mutant checks at the top passed (16 of 16, 3 of 3,
-2 of 2 items). Excerpts of FN1 and FN2 are in runs/signoff_function_r23.txt. BN0 to BN6
+2 of 2 items). CI2 did the same on commit c363e81, whose changes after
+ca9d128 are documents and the bench notes' text in eco/tb3.patch, and
+passed in 2,120 s. Excerpts of FN1 and FN2 are in runs/signoff_function_r23.txt. BN0 to BN6
 print to the terminal only; their figures are those of the table.
 
 2 The new phase
